@@ -8,16 +8,19 @@ VIEWS       := $(BUILD)/views
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-# The ECO stage reads the routed database, and the final stage reads the
-# ECO's when FINAL_INPUT names it.
-FINAL_INPUT ?= $(BUILD)/route.odb
+# The ECO stages repair setup at the slow corner, then hold at the fast
+# one, each in a session of its own, and the final stage reads the last.
+FINAL_INPUT ?= $(BUILD)/eco_hold.odb
 
-.PHONY: cts grt route eco final gds views clock-report
+.PHONY: cts grt grt-setup grt-hold route eco-setup eco-hold final gds views clock-report
 
 cts:   $(BUILD)/cts.odb
 grt:   $(BUILD)/grt.odb
+grt-setup: $(BUILD)/grt_setup.odb
+grt-hold:  $(BUILD)/grt_hold.odb
 route: $(BUILD)/route.odb
-eco:   $(BUILD)/eco.odb
+eco-setup: $(BUILD)/eco_setup.odb
+eco-hold:  $(BUILD)/eco_hold.odb
 final: $(BUILD)/final.odb
 gds:   $(BUILD)/final.gds
 
@@ -27,11 +30,23 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(ROUTE_SETUP) flow/$(BLOCK)/clock.tcl flow
 $(BUILD)/grt.odb: $(BUILD)/cts.odb $(ROUTE_SETUP) flow/lib/route_global.tcl
 	$(call pnr_stage,flow/lib/route_global.tcl,grt,INPUT_DB=$<)
 
-$(BUILD)/route.odb: $(BUILD)/grt.odb $(ROUTE_SETUP) flow/lib/route_detail.tcl
+# Setup is repaired again with the slow corner alone and hold with the fast
+# corner alone, since with both loaded the res_clk domain's hold reads
+# false misses of up to 3.5 ns and hold repair stops on them.
+$(BUILD)/grt_setup.odb: $(BUILD)/grt.odb $(ROUTE_SETUP) flow/lib/route_repair.tcl
+	$(call pnr_stage,flow/lib/route_repair.tcl,grt_setup,INPUT_DB=$< CORNERS=slow REPAIR=setup STAGE=grt_setup)
+
+$(BUILD)/grt_hold.odb: $(BUILD)/grt_setup.odb $(ROUTE_SETUP) flow/lib/route_repair.tcl
+	$(call pnr_stage,flow/lib/route_repair.tcl,grt_hold,INPUT_DB=$< CORNERS=fast REPAIR=hold STAGE=grt_hold)
+
+$(BUILD)/route.odb: $(BUILD)/grt_hold.odb $(ROUTE_SETUP) flow/lib/route_detail.tcl
 	$(call pnr_stage,flow/lib/route_detail.tcl,route,INPUT_DB=$<)
 
-$(BUILD)/eco.odb: $(BUILD)/route.odb $(ROUTE_SETUP) flow/lib/eco.tcl
-	$(call pnr_stage,flow/lib/eco.tcl,eco,INPUT_DB=$<)
+$(BUILD)/eco_setup.odb: $(BUILD)/route.odb $(ROUTE_SETUP) flow/lib/eco.tcl
+	$(call pnr_stage,flow/lib/eco.tcl,eco_setup,INPUT_DB=$< CORNERS=slow REPAIR=setup STAGE=eco_setup)
+
+$(BUILD)/eco_hold.odb: $(BUILD)/eco_setup.odb $(ROUTE_SETUP) flow/lib/eco.tcl
+	$(call pnr_stage,flow/lib/eco.tcl,eco_hold,INPUT_DB=$< CORNERS=fast REPAIR=hold STAGE=eco_hold)
 
 $(BUILD)/final.odb: $(FINAL_INPUT) $(ROUTE_SETUP) flow/lib/finish.tcl
 	$(call pnr_stage,flow/lib/finish.tcl,final,INPUT_DB=$<)

@@ -12,9 +12,8 @@ load_modes 1
 # ----------------------------------------------------------------------------
 
 set drc_report $build_dir/route_drc.rpt
+detail_route_layers
 detailed_route \
-  -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer    [lindex $signal_layers end] \
   -droute_end_iter      $route_end_iteration \
   -output_drc           $drc_report \
   -verbose              1

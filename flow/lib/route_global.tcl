@@ -11,17 +11,7 @@ load_modes 1
 # Global route
 # ----------------------------------------------------------------------------
 
-foreach {layer adjustment} $route_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# The global router blocks its top layer over a macro wherever the macro
-# obstructs the layer below, so with Metal5 on top it took Metal5 over the
-# table macros as blocked although their LEF leaves it free. TopMetal1 is
-# named as the top layer with no capacity, which keeps Metal5 usable there
-# and puts no wire on TopMetal1. Detailed routing stays on signal_layers.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_global_routing_layer_adjustment TopMetal1 1.0
+global_route_layers
 
 # Overflow is allowed here only to write the database and the congestion
 # report before the stage fails.
@@ -31,25 +21,8 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $congestion_report
 stage_time global_route $stage_start
 
-# The router lists each congested gcell in the report and writes none when
-# nothing is congested, so an old report is deleted before each route.
-proc overflow_count {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set file  [open $report]
-  set count [llength [regexp -all -inline -line {^violation type:} [read $file]]]
-  close $file
-  return $count
-}
-
 proc check_overflow {label} {
-  set count [overflow_count $::congestion_report]
-  puts "overflow $label: $count congested gcells"
-  if {$count > 0} {
-    write_db $::build_dir/grt_failed.odb
-    error "global route $label leaves $count congested gcells, see $::congestion_report"
-  }
+  stop_on_overflow $label $::congestion_report $::build_dir/grt_failed.odb
 }
 check_overflow route
 

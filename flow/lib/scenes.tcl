@@ -7,6 +7,14 @@ set block_dir  $flow_dir/$::env(BLOCK)
 set build_dir  $::env(BUILD_DIR)
 source $block_dir/setup.tcl
 
+# A session may load one corner only (CORNERS=fast). With several corners in
+# one session, a generated clock's latency mixes them, so hold of the
+# divided res_clk domain reads up to 3.5 ns worse at the fast corner than it
+# is, and hold repair stops on those false misses.
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+
 set_thread_count $threads
 read_db $::env(INPUT_DB)
 
@@ -41,6 +49,48 @@ proc load_modes {tree_built} {
   # wires are estimated with the lower one's RC, not the platform's mean.
   set_routing_layers -signal [join $::signal_layers -] -clock [join $::trunk_layers -]
   set_wire_rc -clock -layer [lindex $::trunk_layers 0]
+}
+
+# Layers and capacities of global routing. The global router blocks its top
+# layer over a macro wherever the macro obstructs the layer below, so with
+# Metal5 on top it took Metal5 over the table macros as blocked although
+# their LEF leaves it free. TopMetal1 is named as the top layer with no
+# capacity, which keeps Metal5 usable there and puts no wire on TopMetal1.
+# Detailed routing stays on signal_layers.
+proc global_route_layers {} {
+  foreach {layer adjustment} $::route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+  set_global_routing_layer_adjustment TopMetal1 1.0
+}
+
+# Layers of detailed routing
+proc detail_route_layers {} {
+  set_routing_layers -signal [join $::signal_layers -] -clock [join $::signal_layers -]
+}
+
+# The router lists each congested gcell in its report and writes none when
+# nothing is congested, so an old report is deleted before each route.
+proc overflow_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file  [open $report]
+  set count [llength [regexp -all -inline -line {^violation type:} [read $file]]]
+  close $file
+  return $count
+}
+
+# Overflow is allowed in the router only to write the database and the
+# congestion report before the stage fails.
+proc stop_on_overflow {label report failed_db} {
+  set count [overflow_count $report]
+  puts "overflow $label: $count congested gcells"
+  if {$count > 0} {
+    write_db $failed_db
+    error "global route $label leaves $count congested gcells, see $report"
+  }
 }
 
 proc stage_time {label start} {
