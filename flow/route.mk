@@ -9,10 +9,12 @@ KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 # The ECO stages repair setup at the slow corner, then hold at the fast
-# one, each in a session of its own, and the final stage reads the last.
-FINAL_INPUT ?= $(BUILD)/eco_hold.odb
+# one, then setup and hold at the slow one again, each in a session of its
+# own, and the final stage reads the last. The SRAMs' hold times are
+# longest at the slow corner.
+FINAL_INPUT ?= $(BUILD)/eco_slow.odb
 
-.PHONY: cts grt grt-setup grt-hold route eco-setup eco-hold final gds views clock-report
+.PHONY: cts grt grt-setup grt-hold route eco-setup eco-hold eco-slow final gds views clock-report
 
 cts:   $(BUILD)/cts.odb
 grt:   $(BUILD)/grt.odb
@@ -21,6 +23,7 @@ grt-hold:  $(BUILD)/grt_hold.odb
 route: $(BUILD)/route.odb
 eco-setup: $(BUILD)/eco_setup.odb
 eco-hold:  $(BUILD)/eco_hold.odb
+eco-slow:  $(BUILD)/eco_slow.odb
 final: $(BUILD)/final.odb
 gds:   $(BUILD)/final.gds
 
@@ -43,10 +46,13 @@ $(BUILD)/route.odb: $(BUILD)/grt_hold.odb $(ROUTE_SETUP) flow/lib/route_detail.t
 	$(call pnr_stage,flow/lib/route_detail.tcl,route,INPUT_DB=$<)
 
 $(BUILD)/eco_setup.odb: $(BUILD)/route.odb $(ROUTE_SETUP) flow/lib/eco.tcl
-	$(call pnr_stage,flow/lib/eco.tcl,eco_setup,INPUT_DB=$< CORNERS=slow REPAIR=setup STAGE=eco_setup)
+	$(call pnr_stage,flow/lib/eco.tcl,eco_setup,INPUT_DB=$< SPEF=$(BUILD)/route.spef CORNERS=slow REPAIR=setup STAGE=eco_setup)
 
 $(BUILD)/eco_hold.odb: $(BUILD)/eco_setup.odb $(ROUTE_SETUP) flow/lib/eco.tcl
-	$(call pnr_stage,flow/lib/eco.tcl,eco_hold,INPUT_DB=$< CORNERS=fast REPAIR=hold STAGE=eco_hold)
+	$(call pnr_stage,flow/lib/eco.tcl,eco_hold,INPUT_DB=$< SPEF=$(BUILD)/eco_setup.spef CORNERS=fast REPAIR=hold STAGE=eco_hold)
+
+$(BUILD)/eco_slow.odb: $(BUILD)/eco_hold.odb $(ROUTE_SETUP) flow/lib/eco.tcl
+	$(call pnr_stage,flow/lib/eco.tcl,eco_slow,INPUT_DB=$< SPEF=$(BUILD)/eco_hold.spef CORNERS=slow REPAIR="setup hold" STAGE=eco_slow)
 
 $(BUILD)/final.odb: $(FINAL_INPUT) $(ROUTE_SETUP) flow/lib/finish.tcl
 	$(call pnr_stage,flow/lib/finish.tcl,final,INPUT_DB=$<)
@@ -66,13 +72,14 @@ clock-report: $(BUILD)/final.odb
 
 # The DEF is streamed with the cells' layouts, then the kit's scripts add the
 # seal ring and the metal fill in the top cell. The kit's Activ and GatPoly
-# fill is left out, because it does not end in reasonable time on this die.
+# fill does not end in reasonable time on this die, so it is left out and
+# fill.py adds those two layers and tops up Metal1 after the kit's fill.
 GDS_LEFS  = $(shell BLOCK=$(BLOCK) tclsh flow/lib/gds_files.tcl lef)
 GDS_CELLS = $(shell BLOCK=$(BLOCK) tclsh flow/lib/gds_files.tcl gds)
 GDS_EMPTY = $(shell BLOCK=$(BLOCK) tclsh flow/lib/gds_files.tcl empty)
 DIE_UM    = $(shell BLOCK=$(BLOCK) tclsh flow/lib/gds_files.tcl die $(BUILD)/final.def)
 
-$(BUILD)/final.gds: $(BUILD)/final.odb flow/lib/gds.py flow/lib/gds_files.tcl
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/lib/gds.py flow/lib/gds_files.tcl flow/lib/fill.py
 	klayout -zz -r flow/lib/gds.py \
 	    -rd def_file=$(BUILD)/final.def -rd top=$(BLOCK) \
 	    -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" \
@@ -85,7 +92,10 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/lib/gds.py flow/lib/gds_files.tcl
 	    -rd input=$(BUILD)/final_cells.gds -rd output=$(BUILD)/final_seal.gds \
 	    >> $(BUILD)/gds.log 2>&1 || { tail -n 20 $(BUILD)/gds.log; exit 1; }
 	$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py \
-	    -rd output_file=$@ -rd no_activ $(BUILD)/final_seal.gds \
+	    -rd output_file=$(BUILD)/final_metal.gds -rd no_activ $(BUILD)/final_seal.gds \
+	    >> $(BUILD)/gds.log 2>&1 || { tail -n 20 $(BUILD)/gds.log; exit 1; }
+	$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r flow/lib/fill.py \
+	    -rd input=$(BUILD)/final_metal.gds -rd output=$@ \
 	    >> $(BUILD)/gds.log 2>&1 || { tail -n 20 $(BUILD)/gds.log; exit 1; }
 	ls -l $@
 

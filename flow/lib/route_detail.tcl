@@ -12,11 +12,7 @@ load_modes 1
 # ----------------------------------------------------------------------------
 
 set drc_report $build_dir/route_drc.rpt
-detail_route_layers
-detailed_route \
-  -droute_end_iter      $route_end_iteration \
-  -output_drc           $drc_report \
-  -verbose              1
+detail_route $drc_report $build_dir/route_antennas.rpt
 stage_time detailed_route $stage_start
 
 # Markers left by the last iteration
@@ -24,8 +20,6 @@ set file [open $drc_report]
 set markers [llength [regexp -all -inline -line {^\s*violation type} [read $file]]]
 close $file
 puts "route drc markers: $markers"
-
-check_antennas -report_file $build_dir/route_antennas.rpt
 
 # ----------------------------------------------------------------------------
 # Routed timing

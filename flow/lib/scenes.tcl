@@ -65,9 +65,52 @@ proc global_route_layers {} {
   set_global_routing_layer_adjustment TopMetal1 1.0
 }
 
-# Layers of detailed routing
-proc detail_route_layers {} {
+# Location and master of every cell, by name
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+
+# Legalize new and resized cells only. The others are locked meanwhile,
+# because a routed cell that moves leaves its nets open.
+proc legalize_changed {places} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Detailed route, then diodes and another route while antenna violations
+# remain. The router's layer choice differs from the global route's, so
+# nets that passed at global route can break the ratio here.
+proc detail_route {drc_report antenna_report} {
   set_routing_layers -signal [join $::signal_layers -] -clock [join $::signal_layers -]
+  detailed_route -droute_end_iter $::route_end_iteration -output_drc $drc_report -verbose 1
+  for {set round 1} {$round <= $::antenna_routes} {incr round} {
+    set violations [check_antennas]
+    puts "antenna round $round: $violations nets"
+    if {$violations == 0} {
+      break
+    }
+    set cells [cell_places]
+    repair_antennas $::antenna_cell -iterations $::antenna_iterations -ratio_margin $::antenna_margin
+    legalize_changed $cells
+    global_connect
+    detailed_route -droute_end_iter $::route_end_iteration -output_drc $drc_report -verbose 1
+  }
+  check_antennas -report_file $antenna_report
 }
 
 # The router lists each congested gcell in its report and writes none when

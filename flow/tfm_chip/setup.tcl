@@ -209,6 +209,7 @@ set antenna_cell         sg13g2_antennanp
 set antenna_iterations   5
 set antenna_margin       10
 set route_end_iteration  64
+set antenna_routes       3
 set rcx_rules            $platform/rcx_patterns.rules
 
 # Plain fill cells only, since decap cells break M1.b beside routed wires
