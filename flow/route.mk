@@ -9,10 +9,11 @@ KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 # The ECO stages repair setup at the slow corner, then hold at the fast
-# one, then setup and hold at the slow one again, each in a session of its
-# own, and the final stage reads the last. The SRAMs' hold times are
-# longest at the slow corner.
-FINAL_INPUT ?= $(BUILD)/eco_slow.odb
+# one, each in a session of its own, and the final stage reads the second.
+# A third stage (eco-slow) repairs setup and hold at the slow corner again.
+# It is kept out of the chain: on this layout its repair_design, sized on
+# wire-load estimates, took setup from +0.025 to -0.749 ns.
+FINAL_INPUT ?= $(BUILD)/eco_hold.odb
 
 .PHONY: cts grt grt-setup grt-hold route eco-setup eco-hold eco-slow final gds views clock-report
 
@@ -118,3 +119,19 @@ views: $(BUILD)/final.gds $(BUILD)/final.odb flow/lib/views.tcl
 	        || { tail -n 20 $(BUILD)/views_$$corner.log; exit 1; }; \
 	done
 	ls -l $(VIEWS)
+
+# ----------------------------------------------------------------------------
+# Picture of the routed chip
+# ----------------------------------------------------------------------------
+
+ROUTED_PICTURE := runs/$(BLOCK)_routed.png
+
+.PHONY: picture-routed
+picture-routed: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(BUILD)/final.odb flow/lib/picture_routed.tcl
+	PICTURE=$(BUILD)/routed.png INPUT_DB=$< QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash flow/lib/picture_routed.tcl > $(BUILD)/picture_routed.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/picture_routed.log; exit 1; }
+	convert $(BUILD)/routed.png -colors 64 $@
+	ls -l $@

@@ -42,10 +42,11 @@ signoff: gds views
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-# SIGNOFF OPEN also exits 0, with every miss on the pending list.
+# SIGNOFF OPEN also exits 0, with every miss on the pending list. A run
+# that should renew runs/signoff.csv takes SIGNOFF_ARGS=--record.
 signoff-run:
 	@mkdir -p $(CHECKS_DIR)
-	set -o pipefail; signoff run $(CONFIG) -j 8 2>&1 | tee $(CHECKS_DIR)/signoff_run.log
+	set -o pipefail; signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) 2>&1 | tee $(CHECKS_DIR)/signoff_run.log
 
 # ----------------------------------------------------------------------------
 # Memory BIST on the final netlist

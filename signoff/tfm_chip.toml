@@ -6,14 +6,16 @@ include = "signoff/tfm_chip.limits.toml"
 design = "design.json"
 patience = 4
 
-# A run on an earlier stage's database: -D stage=place
+# A run on an earlier stage's database: -D stage=place. A build in another
+# folder: -D build=PATH
 [vars]
 stage = "final"
+build = "build/tfm_chip"
 
 [files]
 synth = "build/tfm_chip/synth/tfm_chip.v"
-odb   = "build/tfm_chip/$stage.odb"
-gds   = "build/tfm_chip/final.gds"
+odb   = "$build/$stage.odb"
+gds   = "$build/final.gds"
 
 # Pad cells
 [[corner]]

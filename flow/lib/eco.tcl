@@ -70,6 +70,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# After hold repair the incremental detailed route left two clock trunk
+# nets open although neither they nor their cells had changed (DRT-0206,
+# pin not visited). Nets with a non-default rule are therefore routed again
+# each time, with the default rule.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && $net ni $touched} {
+    $net setNonDefaultRule NULL
+    lappend touched $net
+  }
+}
 foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -82,9 +92,8 @@ global_route -end_incremental -allow_congestion -congestion_report_file $congest
 stop_on_overflow [join $repair +] $congestion_report $build_dir/${stage}_failed.odb
 
 # The incremental global route also routes again nets whose guides it could
-# not restore (GRT-0304), clock trunk nets among them, and the detailed
-# router then left those open (DRT-0206, pin not visited). Their wires go
-# as well, and with them the trunk's non-default rule.
+# not restore (GRT-0304), and their old wires would not follow the new
+# guides. Their wires go as well.
 set moved 0
 set routed [dict create]
 foreach net $touched {
@@ -100,10 +109,6 @@ foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-    }
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      puts "eco: $name routed again without its non-default rule"
-      $net setNonDefaultRule NULL
     }
     lappend touched $net
     incr moved
