@@ -795,6 +795,27 @@ area, gave a total of 3,953,723 µm², a 2,870 µm core and a 3,570 µm die. The
 synthesized cells and scan replacement add 91,387 µm² to that total, and the
 core side grows by 33 µm.
 
+The clock trees, timing repair, hold buffers, antenna diodes and tie cells
+add to the netlist's area after the floorplan has been sized. On the routed
+design of run final-01 the cells and macros fill 51.3% of the 2,903.04 µm core,
+and the outline that gives 48% on that design is derived below. It is the
+outline of RTL freeze.
+
+=================================================  ================
+Item                                               Area or length
+=================================================  ================
+Macros                                             3,169,123 µm²
+Standard cells of the routed design, without fill  1,151,179 µm²
+Total                                              4,320,302 µm²
+Core area at 48% utilization                       9,000,629 µm²
+Core side                                          3,000.10 µm
+Core, rounded to sites and rows                    3,000.00 × 3,001.32 µm
+Die side                                           3,720 µm
+=================================================  ================
+
+The standard cells grew by 275,192 µm², or 31.4%, from the scan netlist to
+the routed design. The floorplan of the next layout pass takes this outline.
+
 9.2 Pad ring
 ------------
 

@@ -103,3 +103,18 @@ size-check:
 size-check-bad:
 	$(if $(SIZE_DB),SIZE_DB=$(SIZE_DB)) SIZE_FAULT=drop_macros \
 	    $(CHECK_TCL) scripts/size_report.tcl; test $$? -eq 1
+
+# ----------------------------------------------------------------------------
+# Static drop maps of the last sign-off run
+# ----------------------------------------------------------------------------
+
+IR_DIR ?= build/signoff/$(BLOCK)/ir
+
+.PHONY: ir-map
+ir-map:
+	$(CHECK_PYTHON) scripts/ir_map.py $(IR_DIR)/VDD.voltage.csv --supply 1.2 \
+	    --die $(DIE_UM) --png $(BUILD)/ir_VDD.png | tee $(CHECKS_DIR)/ir_map.txt
+	$(CHECK_PYTHON) scripts/ir_map.py $(IR_DIR)/VSS.voltage.csv --supply 1.2 --ground \
+	    --die $(DIE_UM) --png $(BUILD)/ir_VSS.png | tee -a $(CHECKS_DIR)/ir_map.txt
+	convert $(BUILD)/ir_VDD.png -colors 64 runs/$(BLOCK)_ir_VDD.png
+	convert $(BUILD)/ir_VSS.png -colors 64 runs/$(BLOCK)_ir_VSS.png

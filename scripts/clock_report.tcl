@@ -254,7 +254,7 @@ if {$extra_sdc ne ""} {
 foreach corner $check_corners {
   set spef($corner) ""
   set candidate $root/build/signoff/tfm_chip/parasitics/$signoff_corner($corner).spef
-  if {$database eq [file normalize $build/final.odb] && [file exists $candidate]
+  if {[file normalize $database] eq [file normalize $build/final.odb] && [file exists $candidate]
       && [file mtime $candidate] >= [file mtime $database]} {
     set spef($corner) $candidate
   }
