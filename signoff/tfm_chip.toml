@@ -37,6 +37,12 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
+# DRC
+# The kit's extra rules are left out, as at a release of over 10,000 cells.
+# A full run with them takes over an hour on this die.
+[decks]
+extra_rules = false
+
 # Modes
 [[mode]]
 name = "func"
