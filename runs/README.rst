@@ -20,9 +20,22 @@ checks-02   3d76861   own scripts         n/a        n/a       n/a             n
 cts-02      3d76861   clock tree          -0.305     n/a       -0.581          n/a       n/a    n/a
 grid-01     358fd24   global route        n/a        n/a       n/a             0         n/a    n/a
 grt-01      3d76861   global route        -0.119     -0.855    -3.433          0         n/a    n/a
+grt-02      3d76861   global route        -0.069     -0.112    +0.050 (fast)   0         n/a    n/a
+route-01    3d76861   detailed route      +0.032     0         -0.325          0         0      n/a
+eco-01      3d76861   routed ECO          +0.025     0         +0.017 (fast)   0         0      n/a
+final-01    3d76861   GDS and views       n/a        n/a       n/a             0         n/a    4,320,302
+signoff-01  3d76861   sign-off            -0.703     -80.61    -0.000166       0         open   4,320,302
 ==========  ========  ==================  =========  ========  ==============  ========  =====  ===============
+
+From grt-02 on, timing is read with one corner loaded a session, on the
+flow's nominal extraction, and signoff-01 is the sign-off's own figure with
+maximum RC at the slow corner and minimum RC at the fast one. Hold marked
+(fast) is at the fast corner. The DRC column of route-01 and eco-01 counts
+the router's markers.
 
 synth-01 and place-01 ran on the working tree just before
 commit bd1d9cb, whose RTL differs from it only in the pads' supply pins and
 the fit start. Each run has its record beside this file. ``tfm_chip_placed.png`` is the
-placed design of place-01.
+placed design of place-01, ``tfm_chip_routed.png`` the routed design of
+final-01, and ``tfm_chip_ir_VDD.png`` and ``tfm_chip_ir_VSS.png`` the static
+drop maps of signoff-01 (0 mV blue to the worst drop red).
