@@ -282,3 +282,33 @@ bench run. Flow runs are named by their make target or sign-off check.
        usable while no wire goes above it (flow/lib/route_global.tcl).
      - Global route of the clock-tree database with zero overflow (run
        grid-01); ``check_power_grid`` and ``make check-floorplan``
+   * - DR-28
+     - With both corners loaded in one session, the divided res_clk domain's
+       fast-corner hold read up to -3.5 ns, and hold repair stopped on those
+       misses while 125 real ones at the fast corner and the SRAMs' hold at the
+       slow corner went unrepaired.
+     - high
+     - Repair after global route and on the routed database runs one corner a
+       session (flow/lib/route_repair.tcl, flow/lib/eco.tcl).
+     - One-corner stage reports of runs grt-02 and eco-01; the sign-off's
+       hold at each corner in run signoff-02 (-0.000166 ns on one pin, open)
+   * - DR-29
+     - The project's clock check compared the database path unresolved with a
+       resolved one, never found the sign-off's SPEF through the build link,
+       and passed on estimated parasitics. With the SPEF the slow corner
+       misses by 0.447 ns of insertion and 0.426 ns of skew.
+     - high
+     - Both paths are resolved before they are compared
+       (scripts/clock_report.tcl), and the table names the parasitics used.
+     - ``make clock-check`` after the sign-off run, failing in run signoff-02
+       (open)
+   * - DR-30
+     - The VSS supply pads' TopMetal1 taps to their ring cross the VDD
+       TopMetal1 stripes that the grid extends to the core ring. One crossing
+       at the south VSS pad shorts VDD to VSS, and neither check_power_grid
+       nor the floorplan check saw it.
+     - high
+     - Open: the taps or the stripe ends are to be kept apart in the grid
+       build, and the floorplan check is to look for crossings of other nets.
+     - Routing and LVS shorts of the sign-off, failing in runs signoff-01 and
+       signoff-02 (open, on signoff/pending)
