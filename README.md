@@ -89,8 +89,10 @@ Open, each with its row in signoff/pending:
   times nominal RC and read +0.025 ns; it must repair on the sign-off's
   parasitics next.
 - Hold at the fast corner: -0.000166 ns on one SRAM data pin.
-- Electrical: slew over 1 ns on up to 134 pins (the bin macros' BIST_EN at
-  15.68 ns at the slow corner) and load over 300 fF on up to 35 drivers.
+- Electrical: slew over 1 ns on up to 134 pins and load over 300 fF on up
+  to 35 drivers. The worst is u_core.bist_active at 15.68 ns, one inv_1
+  driving the BIST_EN pins of all 12 macros. Case analysis holds it
+  constant in func and bist, so the flow's repair never buffered it.
 - Clock slew at the typical corner, 327.9 ps against 150 ps on 9 pins, and
   the project's clock check at the slow corner, 3.947 ns insertion and
   1.026 ns skew, all at the leaf delay chain of u_fit.output_bin.
