@@ -42,7 +42,8 @@ early: $(BUILD)/dft.odb
 check-floorplan: $(BUILD)/dft.odb
 	CHECK_DB=$(BUILD)/dft.odb openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
-# A VSS bar across a VDD stripe and a crowded TopVia2 array must fail.
+# A VSS bar across a VDD stripe, a crowded TopVia2 array and a same-net
+# notch on TopMetal2 must fail.
 check-floorplan-grid: $(BUILD)/dft.odb
 	CHECK_DB=$(BUILD)/dft.odb CHECK_FAULT=grid openroad -exit -no_init -threads $(THREADS) \
 	    scripts/check_floorplan.tcl; test $$? -eq 1

@@ -51,6 +51,91 @@ proc inside {point rect} {
   return [expr {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1}]
 }
 
+# Rectangle between two disjoint rectangles, and their distance
+proc gap_between {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set dx [expr {max($bx0 - $ax1, $ax0 - $bx1, 0)}]
+  set dy [expr {max($by0 - $ay1, $ay0 - $by1, 0)}]
+  if {$dx == 0 && $dy == 0} {
+    return {}
+  }
+  set x [lsort -integer [list $ax0 $ax1 $bx0 $bx1]]
+  set y [lsort -integer [list $ay0 $ay1 $by0 $by1]]
+  return [list [list [lindex $x 1] [lindex $y 1] [lindex $x 2] [lindex $y 2]] \
+    [expr {hypot($dx, $dy)}]]
+}
+
+# Parts of a rectangle outside another
+proc subtract {rect cutter} {
+  if {![overlaps $rect $cutter]} {
+    return [list $rect]
+  }
+  lassign $rect x0 y0 x1 y1
+  lassign $cutter cx0 cy0 cx1 cy1
+  set parts {}
+  if {$cy0 > $y0} {
+    lappend parts [list $x0 $y0 $x1 $cy0]
+  }
+  if {$cy1 < $y1} {
+    lappend parts [list $x0 $cy1 $x1 $y1]
+  }
+  set my0 [expr {max($y0, $cy0)}]
+  set my1 [expr {min($y1, $cy1)}]
+  if {$cx0 > $x0} {
+    lappend parts [list $x0 $my0 $cx0 $my1]
+  }
+  if {$cx1 < $x1} {
+    lappend parts [list $cx1 $my0 $x1 $my1]
+  }
+  return $parts
+}
+
+# Gaps narrower than the spacing between wires of one net that no other
+# wire of the net fills, as notches and spaces of the merged shape
+proc narrow_gaps {wires spacing} {
+  set wires [lsort -integer -index 0 $wires]
+  set count [llength $wires]
+  set gaps {}
+  for {set i 0} {$i < $count} {incr i} {
+    set a [lindex $wires $i]
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      set b [lindex $wires $j]
+      if {[lindex $b 0] >= [lindex $a 2] + $spacing} {
+        break
+      }
+      set gap [gap_between $a $b]
+      if {$gap eq "" || [lindex $gap 1] >= $spacing} {
+        continue
+      }
+      set area [lindex $gap 0]
+      lassign $area gx0 gy0 gx1 gy1
+      if {$gx0 == $gx1 || $gy0 == $gy1} {
+        set open 1
+        foreach wire $wires {
+          lassign $wire wx0 wy0 wx1 wy1
+          if {$wx0 <= $gx0 && $wy0 <= $gy0 && $wx1 >= $gx1 && $wy1 >= $gy1} {
+            set open 0
+            break
+          }
+        }
+      } else {
+        set left [list $area]
+        foreach wire $wires {
+          if {[overlaps $area $wire]} {
+            set left [concat {*}[lmap part $left {subtract $part $wire}]]
+          }
+        }
+        set open [expr {[llength $left] > 0}]
+      }
+      if {$open} {
+        lappend gaps $area
+      }
+    }
+  }
+  return $gaps
+}
+
 proc check {} {
   global block dbu core_box
   source $::root/flow/$::block_name/setup.tcl
@@ -481,8 +566,9 @@ proc check {} {
 
   set tech [[ord::get_db] getTech]
 
-  # CHECK_FAULT=grid draws a VSS bar across a VDD stripe and a second
-  # TopVia2 array onto one of the grid's, which must fail both items.
+  # CHECK_FAULT=grid draws a VSS bar across a VDD stripe, a second TopVia2
+  # array onto one of the grid's and a VDD bar 1 um beside a VDD TopMetal2
+  # stripe, which must fail all three items.
   if {[info exists ::env(CHECK_FAULT)] && $::env(CHECK_FAULT) eq "grid"} {
     set layer [$tech findLayer TopMetal1]
     foreach swire [[$block findNet VDD] getSWires] {
@@ -507,6 +593,21 @@ proc check {} {
           odb::dbSBox_create $swire [$tech findVia TopVia2EWNS] [expr {$vx + 500}] [expr {$vy + 500}] STRIPE
           break
         }
+      }
+    }
+    set layer [$tech findLayer TopMetal2]
+    foreach swire [[$block findNet VDD] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [$wire getTechLayer] eq $layer && [$wire getWireShapeType] eq "STRIPE"
+            && [$wire getDX] > 100 * [$wire getDY]} {
+          set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+          odb::dbSBox_create $swire $layer $x [expr {[$wire yMax] + 1000}] \
+            [expr {$x + 20000}] [expr {[$wire yMax] + 6000}] STRIPE
+          break
+        }
+      }
+      if {[info exists x]} {
+        break
       }
     }
   }
@@ -534,6 +635,32 @@ proc check {} {
     }
     result [expr {[llength $shapes(VDD)] > 0 && [llength $shapes(VSS)] > 0 && [llength $close] == 0}] \
       "$layer_name: VDD and VSS shapes at least [um $spacing] um apart ([llength $shapes(VDD)] and [llength $shapes(VSS)] shapes, [llength $close] too close [lrange $close 0 2])"
+  }
+
+  # Same-net gaps and notches, TM1.b and TM2.b
+  foreach layer_name {TopMetal1 TopMetal2} {
+    set layer   [$tech findLayer $layer_name]
+    set spacing [$layer getSpacing]
+    set count   0
+    set narrow  {}
+    foreach net_name {VDD VSS} {
+      set wires {}
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+          if {![$wire isVia] && [$wire getTechLayer] eq $layer} {
+            lappend wires [rect $wire]
+          }
+        }
+      }
+      incr count [llength $wires]
+      foreach gap [narrow_gaps $wires $spacing] {
+        lappend narrow [format "%s (%.2f, %.2f)" $net_name \
+          [um [expr {([lindex $gap 0] + [lindex $gap 2]) / 2.0}]] \
+          [um [expr {([lindex $gap 1] + [lindex $gap 3]) / 2.0}]]]
+      }
+    }
+    result [expr {$count > 0 && [llength $narrow] == 0}] \
+      "$layer_name: same-net gaps of at least [um $spacing] um ($count wires, [llength $narrow] narrower [lrange $narrow 0 3])"
   }
 
   # Cuts of different via arrays, with the arrays binned by 50 um

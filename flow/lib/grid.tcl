@@ -29,8 +29,10 @@ set tap_spacing   [expr {[$block getDbUnitsPerMicron] * 5}]
 set tap_min_width [expr {[$block getDbUnitsPerMicron] * 10}]
 
 # Top metal wider than 30 um needs slots (Slt.c), so a tap is drawn as
-# fingers of at most 25 um.
-set tap_max_width [expr {[$block getDbUnitsPerMicron] * 25}]
+# fingers of at most 25 um. A finger of 5 um still holds two columns of
+# TopVia2 cuts.
+set tap_max_width  [expr {[$block getDbUnitsPerMicron] * 25}]
+set tap_finger_min [expr {[$block getDbUnitsPerMicron] * 5}]
 
 proc ring_boxes {net} {
   set boxes {}
@@ -125,23 +127,95 @@ proc via_array {swire area grid} {
   }
 }
 
-# Fingers of a strap part, split across its width
-proc fingers {part vertical} {
+# Fingers of a strap part, split across its width. A slot keeps the layer's
+# spacing to the net's own stripes through the part, since a stripe that
+# runs into a slot leaves notches under TM1.b and TM2.b beside it. A slot
+# that would meet one moves to the nearest clear place, or the part takes
+# one finger more.
+proc fingers {part vertical stripes spacing} {
   lassign $part x0 y0 x1 y1
+  set start [expr {$vertical ? $x0 : $y0}]
   set width [expr {$vertical ? $x1 - $x0 : $y1 - $y0}]
+
+  # Own stripes as spans across the width, except those across all of it
+  set spans {}
+  foreach stripe $stripes {
+    if {[box_overlap $part $stripe] eq ""} {
+      continue
+    }
+    lassign $stripe sx0 sy0 sx1 sy1
+    set from [expr {($vertical ? $sx0 : $sy0) - $start}]
+    set to   [expr {($vertical ? $sx1 : $sy1) - $start}]
+    if {$from > 0 || $to < $width} {
+      lappend spans [list $from $to]
+    }
+  }
+
   set count [expr {int(ceil(double($width + $::tap_spacing) / ($::tap_max_width + $::tap_spacing)))}]
-  set step  [expr {($width + $::tap_spacing) / $count / 10 * 10}]
+  for {set tries 0} {$tries < 3} {incr tries; incr count} {
+    set slots [slot_starts $width $count $spans $spacing]
+    if {$slots ne "" || $count == 1} {
+      break
+    }
+  }
+  if {$count > 1 && $slots eq ""} {
+    error "ring tap: no slots clear of the net's stripes in $part"
+  }
+
   set result {}
-  for {set i 0} {$i < $count} {incr i} {
-    set from [expr {$i * $step}]
-    set to   [expr {$i == $count - 1 ? $width : ($i + 1) * $step - $::tap_spacing}]
+  set from 0
+  foreach to [concat $slots $width] {
     if {$vertical} {
       lappend result [list [expr {$x0 + $from}] $y0 [expr {$x0 + $to}] $y1]
     } else {
       lappend result [list $x0 [expr {$y0 + $from}] $x1 [expr {$y0 + $to}]]
     }
+    set from [expr {$to + $::tap_spacing}]
   }
   return $result
+}
+
+# Slot starts across a part's width, each nearest its even share among the
+# places clear of the spans, or none when a finger would leave its limits
+proc slot_starts {width count spans spacing} {
+  set slots {}
+  set from  0
+  for {set i 1} {$i < $count} {incr i} {
+    set share [expr {($width - $from + $::tap_spacing) / ($count - $i + 1) / 10 * 10}]
+    set ideal [expr {$from + $share - $::tap_spacing}]
+    set places [list $ideal]
+    foreach span $spans {
+      lassign $span s0 s1
+      lappend places [expr {$s1 + $spacing}] [expr {$s0 - $spacing - $::tap_spacing}]
+    }
+    set best {}
+    foreach place $places {
+      set finger [expr {$place - $from}]
+      if {$finger < $::tap_finger_min || $finger > $::tap_max_width} {
+        continue
+      }
+      set clear 1
+      foreach span $spans {
+        lassign $span s0 s1
+        if {$place < $s1 + $spacing && $s0 < $place + $::tap_spacing + $spacing} {
+          set clear 0
+        }
+      }
+      if {$clear && ($best eq "" || abs($place - $ideal) < abs($best - $ideal))} {
+        set best $place
+      }
+    }
+    if {$best eq ""} {
+      return {}
+    }
+    lappend slots $best
+    set from [expr {$best + $::tap_spacing}]
+  }
+  set last [expr {$width - $from}]
+  if {$last < $::tap_finger_min || $last > $::tap_max_width} {
+    return {}
+  }
+  return $slots
 }
 
 # Parts of a strap clear of a box, split across the strap's width
@@ -285,7 +359,19 @@ foreach {pad_name net_name pin_layer_name} $ring_taps {
   if {[llength $pieces] == 0} {
     error "ring tap: no room for a strap from $pad_name"
   }
-  set pieces [concat {*}[lmap piece $pieces {fingers $piece $vertical}]]
+
+  # Own stripes on the strap layer that the fingers' slots keep clear of
+  set own {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {![$box isVia] && [$box getTechLayer] eq $strap_layer && [box_overlap $shape $strap] ne ""} {
+        lappend own $shape
+      }
+    }
+  }
+  set spacing [$strap_layer getSpacing]
+  set pieces [concat {*}[lmap piece $pieces {fingers $piece $vertical $own $spacing}]]
 
   set grid  [grid_cuts $net $strap]
   set swire [odb::dbSWire_create $net ROUTED]
