@@ -9,13 +9,15 @@ KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 # The ECO stages repair setup at the slow corner, then hold at the fast
-# one, each in a session of its own, and the final stage reads the second.
+# one, at the slow one (shift-mode port paths, whose clock arrives late at
+# slow) and at the fast one again, each in a session of its own. The second
+# fast round repairs what the first one's estimates missed once routed.
 # A third stage (eco-slow) repairs setup at the slow corner again. It is
 # kept out of the chain: in a trial on the last layout it read +0.144 ns
 # in its repair and -1.074 ns once routed, worse than its input.
-FINAL_INPUT ?= $(BUILD)/eco_hold.odb
+FINAL_INPUT ?= $(BUILD)/eco_hold_fast.odb
 
-.PHONY: cts grt grt-setup grt-hold route eco-setup eco-hold eco-slow final gds views clock-report
+.PHONY: cts grt grt-setup grt-hold route eco-setup eco-hold eco-hold-slow eco-hold-fast eco-slow final gds views clock-report
 
 cts:   $(BUILD)/cts.odb
 grt:   $(BUILD)/grt.odb
@@ -24,6 +26,8 @@ grt-hold:  $(BUILD)/grt_hold.odb
 route: $(BUILD)/route.odb
 eco-setup: $(BUILD)/eco_setup.odb
 eco-hold:  $(BUILD)/eco_hold.odb
+eco-hold-slow: $(BUILD)/eco_hold_slow.odb
+eco-hold-fast: $(BUILD)/eco_hold_fast.odb
 eco-slow:  $(BUILD)/eco_slow.odb
 final: $(BUILD)/final.odb
 gds:   $(BUILD)/final.gds
@@ -51,6 +55,12 @@ $(BUILD)/eco_setup.odb: $(BUILD)/route.odb $(ROUTE_SETUP) flow/lib/eco.tcl
 
 $(BUILD)/eco_hold.odb: $(BUILD)/eco_setup.odb $(ROUTE_SETUP) flow/lib/eco.tcl
 	$(call pnr_stage,flow/lib/eco.tcl,eco_hold,INPUT_DB=$< SPEF=$(BUILD)/eco_setup.spef CORNERS=fast REPAIR=hold STAGE=eco_hold)
+
+$(BUILD)/eco_hold_slow.odb: $(BUILD)/eco_hold.odb $(ROUTE_SETUP) flow/lib/eco.tcl
+	$(call pnr_stage,flow/lib/eco.tcl,eco_hold_slow,INPUT_DB=$< SPEF=$(BUILD)/eco_hold.spef CORNERS=slow REPAIR=hold STAGE=eco_hold_slow)
+
+$(BUILD)/eco_hold_fast.odb: $(BUILD)/eco_hold_slow.odb $(ROUTE_SETUP) flow/lib/eco.tcl
+	$(call pnr_stage,flow/lib/eco.tcl,eco_hold_fast,INPUT_DB=$< SPEF=$(BUILD)/eco_hold_slow.spef CORNERS=fast REPAIR=hold STAGE=eco_hold_fast)
 
 $(BUILD)/eco_slow.odb: $(BUILD)/eco_hold.odb $(ROUTE_SETUP) flow/lib/eco.tcl
 	$(call pnr_stage,flow/lib/eco.tcl,eco_slow,INPUT_DB=$< SPEF=$(BUILD)/eco_hold.spef CORNERS=slow REPAIR=setup STAGE=eco_slow)

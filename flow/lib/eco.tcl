@@ -57,20 +57,16 @@ proc held_cases {objects} {
   return $cases
 }
 
-# Nets that the repair changes lose their extracted parasitics. Without
-# placement estimates beneath the SPEF they were timed with no wire at all
-# (EST-0027), so the estimates are made first, at the corner's wire
-# capacitance.
-set file [open $rc_script]
-set rc_text [read $file]
-close $file
-if {![regexp {set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $rc_text \
-      -> wire_resistance wire_capacitance]} {
-  error "no signal wire RC in $rc_script"
-}
-set_wire_rc -signal -resistance $wire_resistance \
-  -capacitance [expr {$wire_capacitance * $rc_scale($corners)}]
-estimate_parasitics -placement
+# Nets that the repair changes lose their extracted parasitics and are
+# estimated again. Steiner estimates put the window read bus at less than
+# half its routed load, so the repair passed paths that failed by 1 ns once
+# routed. The changed nets are estimated on incremental global routes with
+# the fitted layer RC at the corner's capacitance instead.
+fitted_rc
+global_route_layers
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -global_routing
 
 # The input stage's extracted parasitics. Extraction in this session would
 # drop the router's patches and leave off-grid wires that the incremental
@@ -148,9 +144,6 @@ foreach net [$block getNets] {
 # Repair
 # ----------------------------------------------------------------------------
 
-global_route_layers
-remove_fillers
-global_route -start_incremental
 if {"setup" in $repair} {
   # repair_design passes over nets that case analysis holds constant, which
   # the BIST enable and test_mode are in every mode. Their cases are lifted
@@ -170,6 +163,11 @@ if {"setup" in $repair} {
     -max_buffer_percent $repair_max_buffer_percent
 }
 if {"hold" in $repair} {
+  # Slow-corner rounds also take drivers that their routed loads put over
+  # a limit.
+  if {"setup" ni $repair && $corners eq "slow"} {
+    upsize_overloaded
+  }
   repair_timing -hold -hold_margin $hold_margin \
     -max_buffer_percent $repair_max_buffer_percent
 }

@@ -6,6 +6,7 @@ source [file dirname [info script]]/scenes.tcl
 set stage_start [clock milliseconds]
 
 load_modes 1
+fitted_rc
 
 # ----------------------------------------------------------------------------
 # Global route

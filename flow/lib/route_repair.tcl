@@ -15,6 +15,7 @@ if {[llength $corners] != 1 || $repair ni {setup hold}} {
 }
 
 load_modes 1
+fitted_rc
 global_route_layers
 estimate_parasitics -global_routing
 report_scenes before

@@ -51,6 +51,25 @@ proc load_modes {tree_built} {
   set_wire_rc -clock -layer [lindex $::trunk_layers 0]
 }
 
+# Fitted layer RC for the routing stages, with capacitance scaled by the
+# loaded corner's factor when one corner is loaded. The clock wire estimate
+# is taken from the trunk layer again.
+proc fitted_rc {} {
+  set scale 1.0
+  if {[llength $::corners] == 1} {
+    set scale $::rc_scale($::corners)
+  }
+  foreach {layer resistance capacitance} $::layer_rc_fit {
+    set_layer_rc -layer $layer -resistance $resistance \
+      -capacitance [expr {$capacitance * $scale}]
+  }
+  foreach {via resistance} $::via_resistance_fit {
+    set_layer_rc -via $via -resistance $resistance
+  }
+  set_wire_rc -clock -layer [lindex $::trunk_layers 0]
+  puts "layer rc: fitted values, capacitance x$scale"
+}
+
 # Layers and capacities of global routing. The global router blocks its top
 # layer over a macro wherever the macro obstructs the layer below, so with
 # Metal5 on top it took Metal5 over the table macros as blocked although

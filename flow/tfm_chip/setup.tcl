@@ -222,6 +222,19 @@ set repair_max_buffer_percent 10
 # sign-off scales them: max RC at slow, min RC at fast.
 set rc_scale(slow)       1.12
 set rc_scale(fast)       0.88
+set rc_scale(typ)        1.0
+
+# Layer RC fitted to the routed extraction over 29,389 nets (run record
+# rc-01), in kohm and pF per um. The platform's values put Metal5 at 0.086
+# fF/um against 0.146 extracted and every via at 2 ohm against 20, which
+# made the routing stages' estimates 0.8 ns optimistic on long paths.
+set layer_rc_fit {
+  Metal2  4.4e-4  1.47e-4
+  Metal3  4.4e-4  1.43e-4
+  Metal4  4.4e-4  1.85e-4
+  Metal5  4.4e-4  1.46e-4
+}
+set via_resistance_fit {Via1 2.0e-2 Via2 2.0e-2 Via3 2.0e-2 Via4 2.0e-2}
 
 # Nets that are rerouted after routed repair keep only estimated wires in
 # the repair, so limits are met with a margin (percent).
