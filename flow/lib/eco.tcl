@@ -59,14 +59,33 @@ proc held_cases {objects} {
 
 # Nets that the repair changes lose their extracted parasitics and are
 # estimated again. Steiner estimates put the window read bus at less than
-# half its routed load, so the repair passed paths that failed by 1 ns once
-# routed. The changed nets are estimated on incremental global routes with
-# the fitted layer RC at the corner's capacitance instead.
+# half its routed load, so setup repair passed paths that failed by 1 ns
+# once routed. Setup rounds estimate changed nets on incremental global
+# routes with the fitted layer RC at the corner's capacitance instead. Hold
+# rounds keep placement estimates: their buffers are local, and with global
+# route estimates the incremental route of a hold round left congested
+# guides that the detailed router refused (DRT-0352).
 fitted_rc
 global_route_layers
+foreach {layer adjustment} $eco_route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 remove_fillers
-global_route -start_incremental
-estimate_parasitics -global_routing
+if {"setup" in $repair} {
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+} else {
+  set file [open $rc_script]
+  set rc_text [read $file]
+  close $file
+  if {![regexp {set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $rc_text \
+        -> wire_resistance wire_capacitance]} {
+    error "no signal wire RC in $rc_script"
+  }
+  set_wire_rc -signal -resistance $wire_resistance \
+    -capacitance [expr {$wire_capacitance * $rc_scale($corners)}]
+  estimate_parasitics -placement
+}
 
 # The input stage's extracted parasitics. Extraction in this session would
 # drop the router's patches and leave off-grid wires that the incremental
@@ -144,6 +163,9 @@ foreach net [$block getNets] {
 # Repair
 # ----------------------------------------------------------------------------
 
+if {"setup" ni $repair} {
+  global_route -start_incremental
+}
 if {"setup" in $repair} {
   # repair_design passes over nets that case analysis holds constant, which
   # the BIST enable and test_mode are in every mode. Their cases are lifted

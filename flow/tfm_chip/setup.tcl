@@ -156,6 +156,17 @@ set route_adjustment {
   Metal5     0.15
 }
 
+# Routed ECO rounds route only their changed nets globally, into a design
+# whose guides already fill the reduced capacity. With the full
+# adjustments the incremental route ripped up 4,500 other nets in a setup
+# round and ended congested in the hold round after it.
+set eco_route_adjustment {
+  Metal2     0.30
+  Metal3     0.20
+  Metal4     0.05
+  Metal5     0.05
+}
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
