@@ -57,6 +57,19 @@ proc held_cases {objects} {
   return $cases
 }
 
+# Cells and global routes as they stand, to find what the repair touches
+set placed [cell_places]
+proc guide_key {net} {
+  lsort [lmap guide [$net getGuides] {
+    set box [$guide getBox]
+    list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+}
+set guides [dict create]
+foreach net [$block getNets] {
+  dict set guides [$net getName] [guide_key $net]
+}
+
 # Nets that the repair changes lose their extracted parasitics and are
 # estimated again. Steiner estimates put the window read bus at less than
 # half its routed load, so setup repair passed paths that failed by 1 ns
@@ -73,7 +86,34 @@ foreach {layer adjustment} $eco_route_adjustment {
 remove_fillers
 if {"setup" in $repair} {
   global_route -start_incremental
-  estimate_parasitics -global_routing
+
+  # A route restored from the guides can miss a pin that the detailed
+  # router reached outside them (EST-0026), and the repair then stops on
+  # that net (RSZ-0074). Such nets are routed again globally until every
+  # route is complete.
+  for {set round 1} {1} {incr round} {
+    tee -variable estimate_log {estimate_parasitics -global_routing}
+    set incomplete [lsort -unique [lmap {match name} [regexp -all -inline -line \
+      {EST-0026\] Missing route to pin \S+ in net (.+)\.$} $estimate_log] {set name}]]
+    puts "global-route estimates, round $round: [llength $incomplete] nets with incomplete routes"
+    if {[llength $incomplete] == 0} {
+      break
+    }
+    if {$round == 4} {
+      error "global routes still incomplete after three rounds: [lrange $incomplete 0 9]"
+    }
+    foreach name $incomplete {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "no net $name"
+      }
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    global_route -end_incremental -allow_congestion
+    global_route -start_incremental
+  }
 } else {
   set file [open $rc_script]
   set rc_text [read $file]
@@ -144,19 +184,6 @@ proc upsize_overloaded {} {
       break
     }
   }
-}
-
-# Cells and global routes as they stand, to find what the repair touches
-set placed [cell_places]
-proc guide_key {net} {
-  lsort [lmap guide [$net getGuides] {
-    set box [$guide getBox]
-    list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }]
-}
-set guides [dict create]
-foreach net [$block getNets] {
-  dict set guides [$net getName] [guide_key $net]
 }
 
 # ----------------------------------------------------------------------------
