@@ -84,36 +84,28 @@ foreach {layer adjustment} $eco_route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 remove_fillers
+set incomplete {}
 if {"setup" in $repair} {
   global_route -start_incremental
 
   # A route restored from the guides can miss a pin that the detailed
-  # router reached outside them (EST-0026), and the repair then stops on
-  # that net (RSZ-0074). Such nets are routed again globally until every
-  # route is complete.
-  for {set round 1} {1} {incr round} {
-    tee -variable estimate_log {estimate_parasitics -global_routing}
-    set incomplete [lsort -unique [lmap {match name} [regexp -all -inline -line \
-      {EST-0026\] Missing route to pin \S+ in net (.+)\.$} $estimate_log] {set name}]]
-    puts "global-route estimates, round $round: [llength $incomplete] nets with incomplete routes"
-    if {[llength $incomplete] == 0} {
-      break
+  # router reached outside them (EST-0026), and the repair stops on such a
+  # net (RSZ-0074). Routing them again in this session left the estimator
+  # inconsistent (EST-0104), so these nets keep their wires and are held
+  # out of the repair.
+  tee -variable estimate_log {estimate_parasitics -global_routing}
+  foreach {match name} [regexp -all -inline -line \
+      {EST-0026\] Missing route to pin \S+ in net (.+)\.$} $estimate_log] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name"
     }
-    if {$round == 4} {
-      error "global routes still incomplete after three rounds: [lrange $incomplete 0 9]"
+    if {$net ni $incomplete} {
+      $net setDoNotTouch 1
+      lappend incomplete $net
     }
-    foreach name $incomplete {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "no net $name"
-      }
-      set iterm [lindex [$net getITerms] 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    global_route -end_incremental -allow_congestion
-    global_route -start_incremental
   }
+  puts "global-route estimates: [llength $incomplete] nets with incomplete routes held out of the repair"
 } else {
   set file [open $rc_script]
   set rc_text [read $file]
@@ -219,6 +211,9 @@ if {"hold" in $repair} {
   }
   repair_timing -hold -hold_margin $hold_margin \
     -max_buffer_percent $repair_max_buffer_percent
+}
+foreach net $incomplete {
+  $net setDoNotTouch 0
 }
 legalize_changed $placed
 
