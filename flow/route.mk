@@ -8,16 +8,14 @@ VIEWS       := $(BUILD)/views
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-# The ECO stages repair setup at the slow corner, then hold at the fast
-# one, at the slow one (shift-mode port paths, whose clock arrives late at
-# slow) and at the fast one again, each in a session of its own. The second
-# fast round repairs what the first one's estimates missed once routed.
-# A third stage (eco-slow) repairs setup at the slow corner again. It is
-# kept out of the chain: in a trial on the last layout it read +0.144 ns
-# in its repair and -1.074 ns once routed, worse than its input.
-FINAL_INPUT ?= $(BUILD)/eco_hold_fast.odb
+# The ECO stages repair setup at the slow corner, hold at the fast one and
+# at the slow one (shift-mode port paths, whose clock arrives late at
+# slow), and setup at the slow corner again, each in a session of its own.
+# Every round moves routes beside the nets that it changes, and a fast hold
+# round cost 0.32 ns of slow setup, so a setup round comes last.
+FINAL_INPUT ?= $(BUILD)/eco_setup2.odb
 
-.PHONY: cts grt grt-setup grt-hold route eco-setup eco-hold eco-hold-slow eco-hold-fast eco-slow final gds views clock-report
+.PHONY: cts grt grt-setup grt-hold route eco-setup eco-hold eco-hold-slow eco-setup2 final gds views clock-report
 
 cts:   $(BUILD)/cts.odb
 grt:   $(BUILD)/grt.odb
@@ -27,8 +25,7 @@ route: $(BUILD)/route.odb
 eco-setup: $(BUILD)/eco_setup.odb
 eco-hold:  $(BUILD)/eco_hold.odb
 eco-hold-slow: $(BUILD)/eco_hold_slow.odb
-eco-hold-fast: $(BUILD)/eco_hold_fast.odb
-eco-slow:  $(BUILD)/eco_slow.odb
+eco-setup2: $(BUILD)/eco_setup2.odb
 final: $(BUILD)/final.odb
 gds:   $(BUILD)/final.gds
 
@@ -59,11 +56,8 @@ $(BUILD)/eco_hold.odb: $(BUILD)/eco_setup.odb $(ROUTE_SETUP) flow/lib/eco.tcl
 $(BUILD)/eco_hold_slow.odb: $(BUILD)/eco_hold.odb $(ROUTE_SETUP) flow/lib/eco.tcl
 	$(call pnr_stage,flow/lib/eco.tcl,eco_hold_slow,INPUT_DB=$< SPEF=$(BUILD)/eco_hold.spef CORNERS=slow REPAIR=hold STAGE=eco_hold_slow)
 
-$(BUILD)/eco_hold_fast.odb: $(BUILD)/eco_hold_slow.odb $(ROUTE_SETUP) flow/lib/eco.tcl
-	$(call pnr_stage,flow/lib/eco.tcl,eco_hold_fast,INPUT_DB=$< SPEF=$(BUILD)/eco_hold_slow.spef CORNERS=fast REPAIR=hold STAGE=eco_hold_fast)
-
-$(BUILD)/eco_slow.odb: $(BUILD)/eco_hold.odb $(ROUTE_SETUP) flow/lib/eco.tcl
-	$(call pnr_stage,flow/lib/eco.tcl,eco_slow,INPUT_DB=$< SPEF=$(BUILD)/eco_hold.spef CORNERS=slow REPAIR=setup STAGE=eco_slow)
+$(BUILD)/eco_setup2.odb: $(BUILD)/eco_hold_slow.odb $(ROUTE_SETUP) flow/lib/eco.tcl
+	$(call pnr_stage,flow/lib/eco.tcl,eco_setup2,INPUT_DB=$< SPEF=$(BUILD)/eco_hold_slow.spef CORNERS=slow REPAIR=setup STAGE=eco_setup2)
 
 $(BUILD)/final.odb: $(FINAL_INPUT) $(ROUTE_SETUP) flow/lib/finish.tcl
 	$(call pnr_stage,flow/lib/finish.tcl,final,INPUT_DB=$<)

@@ -204,11 +204,6 @@ if {"setup" in $repair} {
     -max_buffer_percent $repair_max_buffer_percent
 }
 if {"hold" in $repair} {
-  # Slow-corner rounds also take drivers that their routed loads put over
-  # a limit.
-  if {"setup" ni $repair && $corners eq "slow"} {
-    upsize_overloaded
-  }
   repair_timing -hold -hold_margin $hold_margin \
     -max_buffer_percent $repair_max_buffer_percent
 }
