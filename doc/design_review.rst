@@ -9,7 +9,7 @@ The findings of the design review are listed below with the failing case, the
 severity, the fix or the reason for none, and the test or run that covers it.
 DR-1 to DR-13 were found on the first architecture, DR-14 to DR-18 on the fixed
 one, DR-19 to DR-23 while the specification was written, DR-24 in the RTL, and
-DR-25 to DR-32 in the layout flow and its sign-off runs.
+DR-25 to DR-39 in the layout flow and its sign-off runs.
 Bench tests are runs of tb/tfm_tb.sv named by their plusargs (specification,
 section 13.1). RTL assertions are named with their module and hold in every
 bench run. Flow runs are named by their make target or sign-off check.
@@ -366,9 +366,52 @@ bench run. Flow runs are named by their make target or sign-off check.
        repair before routing saw -0.069 ns where the routed design read
        -1.272 ns.
      - high
-     - Open: fitted layer and via values are to be sourced after the
-       platform's file, with capacitance × 1.12 in the slow-corner repair
-       (trial: routed -1.272 to 0.000 ns at nominal capacitance, -2.048 to
-       -0.672 ns at the sign-off's scale). The window read bus over
-       u_sram_rx0 needs a placement or spacing fix beyond that.
-     - Run rc-01
+     - Every routing stage sets fitted layer and via values after the
+       platform's file (fitted_rc in flow/lib/scenes.tcl), at nominal
+       capacitance with both corners loaded and at the corner's scale in
+       the one-corner repairs. Placement and the clock tree keep the
+       platform's values. The window read bus over u_sram_rx0 still needs a
+       placement or spacing fix.
+     - Runs rc-01 and rc-02 (routed slow setup at x1.12 -1.639 to -0.852 ns
+       from the same placement)
+   * - DR-36
+     - The routed ECO timed the nets that its repair changed on Steiner
+       estimates, less than half of the routed load on the window read bus.
+       It counted paths as met that failed by 1 ns once routed, and left
+       sg13g2_buf_1 cells on 300 fF.
+     - high
+     - Setup rounds estimate changed nets on incremental global routes with
+       the fitted layer RC at the corner's scale, hold out of the repair any
+       net whose restored route misses a pin, and route with reduced layer
+       adjustments (flow/lib/eco.tcl).
+     - Run eco-03 (routed slow setup after the round -1.021 to -0.130 ns on
+       the same database)
+   * - DR-37
+     - The pad taps' slots were spaced evenly across each tap without regard
+       to the stripes of the tap's own net, which leave notches under TM1.b
+       and TM2.b beside a stripe (6 markers).
+     - medium
+     - Each slot keeps the layer's spacing from the net's own stripes, and
+       a tap takes up to two more fingers where that needs it
+       (flow/lib/grid.tcl).
+     - The same-net gap items of ``make check-floorplan`` (5 gaps on the
+       grid of signoff-04, none in run grid-03), ``make
+       check-floorplan-grid``, and the sign-off's DRC
+   * - DR-38
+     - Hold on the routed design was repaired at the fast corner alone. Two
+       shift-mode port paths from lnk_data, whose capture clock arrives
+       latest at the slow corner, missed hold there by 0.130 ns.
+     - medium
+     - The ECO chain adds a hold round at the slow corner after the one at
+       the fast corner, and ends on a second setup round, since each hold
+       round moves routes beside its buffers (flow/route.mk).
+     - The sign-off's slack check at every corner
+   * - DR-39
+     - The ring_clk tree builder spreads its leaf buffers evenly over the
+       area of the ring registers, which sit in clumps, so one leaf buffer
+       stands 830 µm from its four registers (379.9 ps of clock-pin slew at
+       the typical corner).
+     - medium
+     - Open: moving such leaves to their register groups cut the estimated
+       slew from 258.9 to 32.6 ps in a trial, which is not in the flow yet.
+     - Run cts-04, and the sign-off's clocks check
