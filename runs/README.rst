@@ -33,6 +33,12 @@ fill-01     b2e7ef3   GDS fill            n/a        n/a       n/a             n
 signoff-03  c5722f7   sign-off            -2.1445    -130.2    -0.002025       0         open   4,320,302
 rc-01       c5722f7   routed, trials      -0.424     -3.85     n/a             0         0      n/a
 signoff-04  4c0b7e1   sign-off            -1.0458    -10.28    -0.12979        0         6      4,325,090
+signoff-05  beaefe1   sign-off            -1.0458    -10.28    -0.12979        0         6      4,325,090
+grid-03     451d128   floorplan check     n/a        n/a       n/a             n/a       0      n/a
+rc-02       1d2182a   detailed route      -0.186     -0.683    n/a             0         3      n/a
+eco-03      d3b5282   routed ECO          -0.210     -0.338    +0.015 (fast)   0         n/a    n/a
+cts-04      beaefe1   clock tree, trial   n/a        n/a       n/a             n/a       n/a    n/a
+signoff-06  4d17c2a   sign-off            -0.11358   -0.2787   +0.033851       0         0      4,328,553
 ==========  ========  ==================  =========  ========  ==============  ========  =====  ===============
 
 From grt-02 on, timing is read with one corner loaded a session, on the
@@ -40,7 +46,12 @@ flow's nominal extraction, and the signoff runs give the sign-off's own
 figures with maximum RC at the slow corner and minimum RC at the fast one.
 eco-02 reads the extraction with the sign-off's capacitance scale (1.12 at
 slow, 0.88 at fast), and its row is the trial on the routed database of
-route-01. cts-03's hold is at the slow corner. Hold marked
+route-01, and eco-03's row the committed setup round and the fast hold round
+after it on the route database of signoff-04, both at the sign-off's scale.
+rc-02's row is routed at nominal capacitance, and its DRC column counts
+the router's markers. grid-03's DRC column is the kit's TopMetal rules on
+the grid alone. cts-04 is a trial that is not in the flow. cts-03's hold is
+at the slow corner. Hold marked
 (fast) is at the fast corner. The DRC column of route-01 and eco-01 counts
 the router's markers.
 
@@ -48,5 +59,5 @@ synth-01 and place-01 ran on the working tree just before
 commit bd1d9cb, whose RTL differs from it only in the pads' supply pins and
 the fit start. Each run has its record beside this file. ``tfm_chip_placed.png`` is the
 placed design of place-01, ``tfm_chip_routed.png`` the routed design of
-signoff-04, and ``tfm_chip_ir_VDD.png`` and ``tfm_chip_ir_VSS.png`` the static
-drop maps of signoff-04 (0 mV blue to the worst drop red).
+signoff-06, and ``tfm_chip_ir_VDD.png`` and ``tfm_chip_ir_VSS.png`` the static
+drop maps of signoff-06 (0 mV blue to the worst drop red).
