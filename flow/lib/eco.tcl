@@ -17,6 +17,7 @@ if {[llength $corners] != 1 || [llength $repair] == 0 || [llength $unknown] > 0}
 
 load_modes 1
 set block [ord::get_db_block]
+set hold_clock_wires 1
 
 # Case analysis that the repair lifts, as each mode's SDC sets it
 proc held_cases {objects} {

@@ -116,7 +116,7 @@ proc legalize_changed {places} {
 # nets that passed at global route can break the ratio here.
 proc detail_route {drc_report antenna_report} {
   set_routing_layers -signal [join $::signal_layers -] -clock [join $::signal_layers -]
-  detailed_route -droute_end_iter $::route_end_iteration -output_drc $drc_report -verbose 1
+  route_details $drc_report
   for {set round 1} {$round <= $::antenna_routes} {incr round} {
     set violations [check_antennas]
     puts "antenna round $round: $violations nets"
@@ -127,9 +127,163 @@ proc detail_route {drc_report antenna_report} {
     repair_antennas $::antenna_cell -iterations $::antenna_iterations -ratio_margin $::antenna_margin
     legalize_changed $cells
     global_connect
-    detailed_route -droute_end_iter $::route_end_iteration -output_drc $drc_report -verbose 1
+    route_details $drc_report
   }
   check_antennas -report_file $antenna_report
+}
+
+# One detailed route. With ::hold_clock_wires set (the ECO stages), the
+# clock nets keep the wires of their own route: the router reads a special
+# net's special wires as fixed shapes and routes none of it, and leaves the
+# net's own wire alone. Each clock net gets a copy of its wire as special
+# boxes for the route; they are taken off after it, and a clock wire whose
+# shapes changed stops the stage.
+proc route_details {drc_report} {
+  set hold [expr {[info exists ::hold_clock_wires] && $::hold_clock_wires}]
+  if {$hold} {
+    # The router refuses guides on a special net (DRT-0218): the clock
+    # nets' guides are set aside for the route and put back after it.
+    set guides [clock_guides]
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] eq "CLOCK"} {
+        $net clearGuides
+      }
+    }
+    set held [hold_clock_wires]
+    clear_pin_access
+  }
+  detailed_route -droute_end_iter $::route_end_iteration -output_drc $drc_report -verbose 1
+  if {$hold} {
+    release_clock_wires $held
+    restore_clock_guides $guides
+  }
+}
+
+# With clock nets made special, the router's write-back of the stored pin
+# access catalog failed (a crash in dbITerm::setAccessPoint). The catalog
+# is cleared, so that the router computes pin access for every cell anew;
+# no shape changes.
+proc clear_pin_access {} {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    $inst setPinAccessIdx -1
+  }
+  dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index < 16} {incr index} {
+          $mpin clearPinAccess $index
+        }
+      }
+    }
+  }
+  set points 0
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+    incr points
+  }
+  puts "pin access cleared: [dict size $masters] masters, $points block access points"
+}
+
+proc hold_clock_wires {} {
+  set held {}
+  set shapes 0
+  set pitr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getSWires]] > 0} {
+      error "hold_clock_wires: clock net [$net getName] has special wires already"
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $pitr begin $wire
+    while {[$pitr getNextPath $path]} {
+      while {[$pitr getNextShape $pshape]} {
+        set shape [$pshape cget -shape]
+        if {[$shape isVia]} {
+          set point [$pshape cget -point]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via [$point getX] [$point getY] STRIPE
+        } else {
+          set dx [expr {[$shape xMax] - [$shape xMin]}]
+          set dy [expr {[$shape yMax] - [$shape yMin]}]
+          set direction [expr {$dx >= $dy ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+            [$shape xMax] [$shape yMax] STRIPE $direction
+        }
+        incr shapes
+      }
+    }
+    # The router's write-back takes the wire off every net that it did not
+    # route as fixed, special nets included: the wire is detached for the
+    # route and attached again after it.
+    set length [wire_signature $wire]
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire $length]
+  }
+  puts "clock wires held: [llength $held] nets, $shapes shapes"
+  return $held
+}
+
+# A wire's shapes as a list (layer or via, box), to compare a wire with
+# itself (getLength comes back as a pointer in Tcl)
+proc wire_signature {wire} {
+  set pitr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  set shapes {}
+  $pitr begin $wire
+  while {[$pitr getNextPath $path]} {
+    while {[$pitr getNextShape $pshape]} {
+      set shape [$pshape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set name [expr {$via eq "NULL" ? [[$shape getVia] getName] : [$via getName]}]
+      } else {
+        set name [[$shape getTechLayer] getName]
+      }
+      lappend shapes [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $shapes
+}
+
+proc release_clock_wires {held} {
+  set changed {}
+  foreach item $held {
+    lassign $item net wire length
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      lappend changed [$net getName]
+      continue
+    }
+    $wire attach $net
+    if {[wire_signature $wire] ne $length} {
+      lappend changed [$net getName]
+    }
+  }
+  if {[llength $changed] > 0} {
+    error "release_clock_wires: clock wires changed in the detailed route: [lrange $changed 0 9]"
+  }
+  if {[llength $held] > 0} {
+    puts "clock wires released: [llength $held] nets unchanged"
+  }
 }
 
 # Total overflow of the router's last congestion table (GRT-0096), which
