@@ -17,7 +17,7 @@ if {[llength $corners] != 1 || [llength $repair] == 0 || [llength $unknown] > 0}
 
 load_modes 1
 set block [ord::get_db_block]
-set hold_clock_wires 1
+set hold_clock_wires $eco_hold_clock_wires
 
 # Case analysis that the repair lifts, as each mode's SDC sets it
 proc held_cases {objects} {
@@ -238,12 +238,14 @@ legalize_changed $placed
 
 # Nets on new, moved or resized cells lose their wires and are routed again.
 set touched {}
+set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $placed $name]
       && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
+  lappend changed_cells $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $touched} {
@@ -294,6 +296,12 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [llength $touched] nets routed again, $moved of them for new guides"
+# Clock wires on Metal1 and Metal2 beside a changed cell may cover its pins,
+# and the router cannot clear such a marker with them held (eco-06): those
+# clock nets are left to the router.
+if {$hold_clock_wires} {
+  set clock_wire_free [clock_nets_near $changed_cells $clock_hold_margin]
+}
 global_connect
 stage_time repair $stage_start
 

@@ -116,6 +116,10 @@ proc legalize_changed {places} {
 # nets that passed at global route can break the ratio here.
 proc detail_route {drc_report antenna_report} {
   set_routing_layers -signal [join $::signal_layers -] -clock [join $::signal_layers -]
+  set hold [holding_clock_wires]
+  if {$hold} {
+    set held [hold_clock_wires]
+  }
   route_details $drc_report
   for {set round 1} {$round <= $::antenna_routes} {incr round} {
     set violations [check_antennas]
@@ -124,39 +128,141 @@ proc detail_route {drc_report antenna_report} {
       break
     }
     set cells [cell_places]
-    repair_antennas $::antenna_cell -iterations $::antenna_iterations -ratio_margin $::antenna_margin
+    repair_diodes
     legalize_changed $cells
     global_connect
     route_details $drc_report
   }
+  if {$hold} {
+    release_clock_wires $held
+  }
   check_antennas -report_file $antenna_report
 }
 
-# One detailed route. With ::hold_clock_wires set (the ECO stages), the
-# clock nets keep the wires of their own route: the router reads a special
-# net's special wires as fixed shapes and routes none of it, and leaves the
-# net's own wire alone. Each clock net gets a copy of its wire as special
-# boxes for the route; they are taken off after it, and a clock wire whose
-# shapes changed stops the stage.
+# ::hold_clock_wires is set in the ECO stages: there the clock nets keep
+# the wires of their own route (the first detailed route is not affected).
+proc holding_clock_wires {} {
+  return [expr {[info exists ::hold_clock_wires] && $::hold_clock_wires}]
+}
+
+# In the ECO stages the clock wires are held as fixed shapes for every
+# detailed route and antenna repair of the stage, except those of the
+# clock nets in ::clock_wire_free, and released once after the last. The
+# detailed and the global router keep their own copies of the design
+# between calls of a session: a clock net made special or plain again
+# between two routes stopped the detailed router with DRT-0218, and
+# between two antenna repairs crashed the global router (eco-06).
 proc route_details {drc_report} {
-  set hold [expr {[info exists ::hold_clock_wires] && $::hold_clock_wires}]
-  if {$hold} {
-    # The router refuses guides on a special net (DRT-0218): the clock
-    # nets' guides are set aside for the route and put back after it.
-    set guides [clock_guides]
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net getSigType] eq "CLOCK"} {
-        $net clearGuides
+  detailed_route -droute_end_iter $::route_end_iteration -output_drc $drc_report -verbose 1
+  if {[holding_clock_wires]} {
+    puts "detailed route with clock wires held: [marker_count $drc_report] markers"
+  }
+}
+
+# Antenna diodes. In the ECO stages every placed cell is locked for the
+# repair, so that it moves no cell: with the clock nets free and no lock,
+# 41 clock nets lost their wires in the repair of eco_setup (eco-06).
+proc repair_diodes {} {
+  if {![holding_clock_wires]} {
+    repair_antennas $::antenna_cell -iterations $::antenna_iterations -ratio_margin $::antenna_margin
+    return
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  repair_antennas $::antenna_cell -iterations $::antenna_iterations -ratio_margin $::antenna_margin
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Clock nets with a wire shape on Metal1 or Metal2, or a via from them,
+# within margin (um) of one of the cells
+proc clock_nets_near {cells margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($margin * $dbu)}]
+  set step [expr {20 * $dbu}]
+  set bins [dict create]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set bx [expr {$x0 / $step}]} {$bx <= $x1 / $step} {incr bx} {
+      for {set by [expr {$y0 / $step}]} {$by <= $y1 / $step} {incr by} {
+        dict lappend bins $bx,$by [list $x0 $y0 $x1 $y1]
       }
     }
-    set held [hold_clock_wires]
-    clear_pin_access
   }
-  detailed_route -droute_end_iter $::route_end_iteration -output_drc $drc_report -verbose 1
-  if {$hold} {
-    release_clock_wires $held
-    restore_clock_guides $guides
+  set pitr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  set near [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] ne "CLOCK" || $wire eq "NULL"} {
+      continue
+    }
+    set found 0
+    $pitr begin $wire
+    while {!$found && [$pitr getNextPath $path]} {
+      while {!$found && [$pitr getNextShape $pshape]} {
+        set shape [$pshape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni {Metal1 Metal2}} {
+          continue
+        }
+        set sx0 [$shape xMin]
+        set sy0 [$shape yMin]
+        set sx1 [$shape xMax]
+        set sy1 [$shape yMax]
+        for {set bx [expr {$sx0 / $step}]} {!$found && $bx <= $sx1 / $step} {incr bx} {
+          for {set by [expr {$sy0 / $step}]} {!$found && $by <= $sy1 / $step} {incr by} {
+            if {![dict exists $bins $bx,$by]} {
+              continue
+            }
+            foreach box [dict get $bins $bx,$by] {
+              lassign $box x0 y0 x1 y1
+              if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+                set found 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$found} {
+      dict set near [$net getName] 1
+    }
   }
+  puts "clock nets left to the router: [dict size $near], near [llength $cells] changed cells"
+  return $near
+}
+
+# Markers in a detailed route's report
+proc marker_count {drc_report} {
+  if {![file exists $drc_report]} {
+    error "no marker report $drc_report from the detailed route"
+  }
+  set file [open $drc_report]
+  set markers [llength [regexp -all -inline -line {^\s*violation type} [read $file]]]
+  close $file
+  return $markers
 }
 
 # With clock nets made special, the router's write-back of the stored pin
@@ -187,14 +293,21 @@ proc clear_pin_access {} {
   puts "pin access cleared: [dict size $masters] masters, $points block access points"
 }
 
+# Clock nets become special nets for a route or a repair: each gets a copy
+# of its wire as special boxes, which the router reads as fixed shapes and
+# the global router passes over. The router refuses guides on a special
+# net (DRT-0218), so the clock nets' guides are set aside and put back at
+# the release.
 proc hold_clock_wires {} {
+  set guides [clock_guides]
   set held {}
   set shapes 0
   set pitr [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set pshape [odb::dbWirePathShape]
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]
+        || ([info exists ::clock_wire_free] && [dict exists $::clock_wire_free [$net getName]])} {
       continue
     }
     set wire [$net getWire]
@@ -231,11 +344,19 @@ proc hold_clock_wires {} {
     # route and attached again after it.
     set length [wire_signature $wire]
     $wire detach
+    $net clearGuides
     $net setSpecial
     lappend held [list $net $wire $length]
   }
   puts "clock wires held: [llength $held] nets, $shapes shapes"
-  return $held
+  # The router keeps the special nets of its first route for the session.
+  set names [lsort [lmap item $held {[lindex $item 0] getName}]]
+  if {[info exists ::clock_held_names] && $names ne $::clock_held_names} {
+    error "hold_clock_wires: the held clock nets differ from the session's first hold"
+  }
+  set ::clock_held_names $names
+  clear_pin_access
+  return [list $guides $held]
 }
 
 # A wire's shapes as a list (layer or via, box), to compare a wire with
@@ -261,7 +382,8 @@ proc wire_signature {wire} {
   return $shapes
 }
 
-proc release_clock_wires {held} {
+proc release_clock_wires {hold} {
+  lassign $hold guides held
   set changed {}
   foreach item $held {
     lassign $item net wire length
@@ -281,9 +403,8 @@ proc release_clock_wires {held} {
   if {[llength $changed] > 0} {
     error "release_clock_wires: clock wires changed in the detailed route: [lrange $changed 0 9]"
   }
-  if {[llength $held] > 0} {
-    puts "clock wires released: [llength $held] nets unchanged"
-  }
+  puts "clock wires released: [llength $held] nets unchanged"
+  restore_clock_guides $guides
 }
 
 # Total overflow of the router's last congestion table (GRT-0096), which
