@@ -9,7 +9,7 @@ The findings of the design review are listed below with the failing case, the
 severity, the fix or the reason for none, and the test or run that covers it.
 DR-1 to DR-13 were found on the first architecture, DR-14 to DR-18 on the fixed
 one, DR-19 to DR-23 while the specification was written, DR-24 in the RTL, and
-DR-25 to DR-48 in the layout flow and its sign-off runs.
+DR-25 to DR-49 in the layout flow and its sign-off runs.
 Bench tests are runs of tb/tfm_tb.sv named by their plusargs (specification,
 section 13.1). RTL assertions are named with their module and hold in every
 bench run. Flow runs are named by their make target or sign-off check.
@@ -525,6 +525,25 @@ bench run. Flow runs are named by their make target or sign-off check.
        the final database in signoff-07. The ECO's guard only stops a
        repair that changes a clock net's pins.
      - medium
-     - Open. The clock nets must be held as fixed wires in the ECO's
-       detailed routes.
-     - ``make clock-wire-check`` in ``make signoff`` (fails on signoff-07)
+     - Open. The ECO stages can hold the clock wires as fixed shapes for
+       all routes and antenna repairs of a stage (clock nets made special
+       with their wires copied as special boxes), leaving to the router
+       only the clock nets with a Metal1 or Metal2 shape within 1 um of a
+       changed cell, and a held wire that changes stops the stage
+       (detail_route in flow/lib/scenes.tcl, setting eco_hold_clock_wires,
+       commit 6ff3ef7). It is off until a full build has run with it.
+     - Run eco-06 (eco_setup on signoff-12's route.odb: 3 clock nets
+       changed against 11, 0 markers), and ``make clock-wire-check`` in
+       ``make signoff`` (fails on signoff-07, signoff-08 and signoff-12:
+       14 of 6,371 nets)
+   * - DR-49
+     - One copy of the clock gate u_dout_clock_gate of lane 2's accumulator
+       hangs on net18767, a 1.37 mm clock net behind the buffer wire18767
+       that the tree stage's repair_design put in after the tree, together
+       with four leaf buffers: 192 ps of clock slew at its CLK pin at the
+       typical corner in signoff-08, against the own check's 150 ps.
+     - low
+     - Open. The tree stage's wire repair must not take clock nets, or
+       the gate must be a sink of a leaf buffer.
+     - ``make clock-check`` (clock-pin slew item; the command's clocks
+       group passes)

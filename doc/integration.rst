@@ -244,7 +244,10 @@ files, and ``make handoff-check-bad`` passed. On the release build
 passed on all of them. That run named the IR report's path on the command
 line, since at commit 5813cd8 the hand-off's variable for it had the name
 of the IR report command of ``make ir-report`` and took its value; the
-variable is HANDOFF_IR since.
+variable is HANDOFF_IR since. On the build of release 1.1 (signoff-12,
+commit 7353031) ``make handoff`` wrote the 19 views, with the IR report of
+its make signoff and without a path on the command line, and its check
+passed on all of them.
 
 The synthesized netlist of ``make synth`` and the placed database of
 ``make place`` are intermediate views and are not handed over.

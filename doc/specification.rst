@@ -952,15 +952,22 @@ In the channel between the tx and rx table macros, whose vertical tracks
 the window register file fills, the global router takes 17 clock nets out
 of the channel and over the macros, among them clknet_3_5_0_clk_tap, which
 serves the latest clk sinks. With these detours the clk tree misses the
-limits of section 8.2 (3.798 ns of insertion and 1.227 ns of skew at the
-slow corner in signoff-07); holding the clock tracks before the signal
-nets are routed is the open fix (design review DR-41).
+limits of section 8.2 (3.746 ns of insertion and 1.148 ns of skew at the
+slow corner on the layout of release 1.1, signoff-12); holding the clock
+tracks before the signal nets are routed is the open fix (design review
+DR-41). One clock gate copy of lane 2's accumulator hangs on a 1.37 mm
+clock net behind a buffer of the tree stage's wire repair and sees 192 ps
+of clock slew at the typical corner (DR-49).
 
 The ECO rounds after the detailed route hold the clock buffers and keep the
 masters of registers, gates and test muxes, so that they change no clock
 net's pins. Their detailed routes still route again a few clock nets beside
-the markers that they repair (DR-48). ``make clock-wire-check`` compares
-every clock net of the final database with the detailed route.
+the markers that they repair (14 of 6,371 in signoff-12, DR-48). ``make
+clock-wire-check`` compares every clock net of the final database with the
+detailed route. A route that holds the clock wires as fixed shapes, except
+those beside the cells that the round changed, is in the flow behind the
+setting eco_hold_clock_wires, off until a full build has been run with it
+(eco-06).
 
 The lnk_clk tree serves only the link input registers and the FIFO write side
 in the north-west. ring_clk and res_clk_div have small trees near ring_regs and
@@ -1043,11 +1050,11 @@ full rate with full-scale pseudo-random samples and a table that keeps every
 lane in window every cycle, so every bank reads and writes in every cycle that
 the lanes run. The hot spots are the bin banks and the window file.
 
-On the layout of release 1.0 (signoff-08) the virus window draws 173.9 mW at
-the typical corner (macros 96.9 mW, clock 36.3 mW), and the static drop is
-7.20 mV (0.60%) on VDD and 7.29 mV (0.61%) on VSS, fed from the six VDD and
-six VSS core pads; at 1.25 times that power it is 0.75% and 0.76%
-(``make ir-report``).
+On the layout of release 1.1 (signoff-12) the virus window draws 173.9 mW at
+the typical corner, and the static drop is 7.20 mV (0.60%) on VDD and 7.29
+mV (0.61%) on VSS, fed from the six VDD and six VSS core pads; at 1.25 times
+that power it is 0.75% and 0.76% (``make ir-report``). The figures of
+release 1.0 (signoff-08) were the same to the stated digits.
 
 12. Test
 ========
@@ -1209,4 +1216,7 @@ core supply pads.
 The sign-off run leaves out the kit's extra DRC rules, as a release of over
 10,000 cells does. They are run once on the release GDS by ``make drc-extra``
 from signoff/tfm_chip_extra.toml, which includes the same base file and
-writes to build/signoff/drc_extra.
+writes to build/signoff/drc_extra. On the GDS of release 1.1 they passed
+in 78 minutes at 3 threads, with 814 markers inside the kit's pad cells,
+where a bond pad meets its I/O cell, which the command does not count
+(drc-extra-03).

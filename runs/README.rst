@@ -54,6 +54,10 @@ release-01    5813cd8   sign-off, release   -0.029739  -0.02974  -0.12229       
 signoff-10    d9ecf64   sign-off, stopped   +0.1155    0         +0.0174         0         n/a    n/a
 signoff-11    f410faa   four groups         +0.11551   0         +0.028096       0         n/a    n/a
 drc-extra-02  5813cd8   DRC, extra rules    n/a        n/a       n/a             n/a       open   n/a
+eco-06        6ff3ef7   routed ECO, trials  -0.088     n/a       n/a             0         0      n/a
+signoff-12    7353031   sign-off            +0.11551   0         +0.028096       0         0      4,326,206
+release-02    7353031   sign-off, release   +0.11551   0         +0.028096       0         0      4,326,206
+drc-extra-03  7353031   DRC, extra rules    n/a        n/a       n/a             n/a       0      n/a
 ============  ========  ==================  =========  ========  ==============  ========  =====  ===============
 
 From grt-02 on, timing is read with one corner loaded a session, on the
@@ -76,11 +80,14 @@ signoff-10 were stopped after the slack and electrical groups, and
 signoff-11 ran only the parasitics, slack, electrical and clocks groups.
 release-01 is the release run on signoff-08's build. drc-extra-02's DRC
 column is open: the run had not finished, and its nine finished parts had
-no marker.
+no marker. eco-06's rows are single ECO stages on databases of signoff-11
+and signoff-12 with the clock wires held; its WNS is the eco_setup trial's
+at the slow corner on the flow's extraction. signoff-12 is the build of
+release 1.1 and release-02 the release run on it.
 
 synth-01 and place-01 ran on the working tree just before
 commit bd1d9cb, whose RTL differs from it only in the pads' supply pins and
 the fit start. Each run has its record beside this file. ``tfm_chip_placed.png`` is the
 placed design of place-01, ``tfm_chip_routed.png`` the routed design of
-signoff-08 (release 1.0), and ``tfm_chip_ir_VDD.png`` and ``tfm_chip_ir_VSS.png`` the static
-drop maps of signoff-08 (0 mV blue to the worst drop red).
+signoff-12 (release 1.1), and ``tfm_chip_ir_VDD.png`` and ``tfm_chip_ir_VSS.png`` the static
+drop maps of signoff-12 (0 mV blue to the worst drop red).

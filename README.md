@@ -12,70 +12,66 @@ and the delay table. The specification is doc/specification.rst, the ports
 and registers are in doc/interface.rst, and doc/integration.rst holds the
 notes for chip integration and the board.
 
-![Routed chip: release 1.0, signoff-08](runs/tfm_chip_routed.png)
+![Routed chip: release 1.1, signoff-12](runs/tfm_chip_routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout of signoff-08: one uninterrupted `make signoff`
-of a clean clone of commit 5813cd8 (runs/signoff-08.rst), with `signoff
-run signoff/tfm_chip.toml --release` on the same build (runs/release-01.rst)
-and the hand-off views of `make handoff` from it. Every figure in the
-table below comes from that build unless its run says otherwise. **It is
-not signed off**: the command's verdict is SIGNOFF FAIL on slack (setup
--0.030 ns on one endpoint, hold -0.122 ns on two) and electrical (one
-driver at 303.4 fF against 300 fF), with routing open on its 'tool:' row,
-and the project's clock checks fail.
+Release 1.1 is the layout of signoff-12: one uninterrupted `make signoff`
+of a clean clone of commit 7353031 (runs/signoff-12.rst), with `signoff
+run signoff/tfm_chip.toml --release` on the same build (runs/release-02.rst),
+the hand-off views of `make handoff` from it and the kit's extra DRC rules
+on its GDS (runs/drc-extra-03.rst). Every figure in the table below comes
+from that build unless its run says otherwise. It replaces release 1.0
+(signoff-08, commit 5813cd8), which missed setup, hold and one load limit.
 
-The slack misses and the clock checks share one cause. The global router
-takes 17 clock nets out of the crowded channel between the tx and rx table
-macros and over the macros (cts-05, cts-06); the latest clk sinks sit
-behind one of them (clknet_3_5_0_clk_tap, 0.66 ns for the buffer stage it
-feeds at the slow corner against about 0.2 ns elsewhere). Both slack
-misses of signoff-08 have a register or macro clocked through that net on
-one side. The load miss is a driver that the last setup round left over
-its limit.
+The command's verdict on it is SIGNOFF OPEN: 27 groups pass, and the one
+open item is the routing group's 'tool:' row (top_layer, see below), whose
+stand-in check passes. **It is not signed off**, since only SIGNOFF PASS
+is. Setup (+0.11551 ns), hold (+0.028096 ns), the slew and load limits,
+the clocks group, DRC with density, LVS and the static drop all pass on
+the command's own figures. Two of the project's own checks fail:
+make clock-check (the clk tree's insertion and skew, and one clock pin's
+slew) and make clock-wire-check (14 clock nets changed by the ECO's
+detailed routes). `signoff run --release` on the same build fails on
+that one routing row alone (28 groups pass, release-02), as a release run
+must while a pending row is open.
 
-After the release, two ECO rounds were added to the flow (commits 3873082
-to f410faa): a third slow setup round and a last fast hold round that
-mends the misses left by its net guard with a delay cell and a buffer at
-the endpoint pin alone. Run on signoff-08's databases (signoff-09 to
-signoff-11), the flow of f410faa gave setup +0.11551 ns, hold +0.028096
-ns and every slew and load limit met, by the command's parasitics, slack,
-electrical and clocks groups (signoff-11). That is not a clean build of
-one commit, and its GDS, DRC, LVS, IR and own checks were not run, so it
-is not the release; a clean `make signoff` of the current commit is the
-next run.
+After 7353031, commit 4f6bf49 put a hold of the clock wires into the
+ECO's detailed routes, and 6ff3ef7 reworked it and put it behind a
+setting, eco_hold_clock_wires, that is off (eco-06); the other commits
+change records and documents. With the setting off the flow takes the
+steps of 7353031's; it has not been rebuilt since.
 
 ## Targets and results
 
-Figures are those of signoff-08 (commit 5813cd8, RTL of 3d76861) unless the
+Figures are those of signoff-12 (commit 7353031, RTL of 3d76861) unless the
 run column names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 100 MHz in func and bist, setup at slow 1.08 V 125 C | -0.029739 ns at the slow corner with maximum RC, 1 of 20,909 endpoints, from u_core.g_lane[1].u_lane.rd_buffer_reg to u_core.u_window.g_read[1].registered[11]_reg; +0.11551 ns with the two added ECO rounds | signoff-08, signoff-11 |
-| Hold | met at every corner | -0.12229 ns at the fast corner on 2 endpoints, at the rx0 table macro's A_BM[0]; +0.028096 ns with the two added ECO rounds | signoff-08, signoff-11 |
-| Size | about 31,000 cells (ceiling 62,000) | 31,256 logic cells, 55,563 placed cells in all | signoff-08 |
+| Core clock | 100 MHz in func and bist, setup at slow 1.08 V 125 C | +0.11551 ns at the slow corner with maximum RC, from u_core.u_fifo.read_binary[0]_reg to u_core.u_parser.frame_state[3]_reg | signoff-12 |
+| Hold | met at every corner | +0.028096 ns at the fast corner, lane 3's sample_q_a2[10]_reg to its Q bin bank's B_DIN[10] | signoff-12 |
+| Size | about 31,000 cells (ceiling 62,000) | 31,256 logic cells, 55,578 placed cells in all | signoff-12 |
 | Memories | 12 SRAM macros | 8 x 2P 1024x32, 4 x 1P 1024x64 | place-01 |
-| Core utilization | 48% | 48.05% routed (cells 1,156,845 um2 and macros 3,169,123 um2 over 9,003,960 um2) | signoff-08 |
-| Die | square, 66 pads in the required pinout, at most 13,838,400 um2 | 3,720 um square (13,838,400 um2), core 3,000.00 x 3,001.32 um | signoff-08 |
-| Throughput | at most 66 core cycles an A-scan | 66 (FIGURE ascan_cycles) | signoff-08 |
-| Clock tree | clk insertion at most 3.5 ns, skew 0.6 ns, every sink | 3.746 ns insertion and 1.148 ns skew at the slow corner (make clock-check), from the global-route detours | signoff-08 |
-| Clock slew | 150 ps at the typical corner | the command's clocks group passes (33 of 33); make clock-check finds one clock-gate pin at 192 ps | signoff-08 |
-| Electrical | Liberty and SDC slew and load limits | one driver over: fanout21817/X at 303.4 fF (limit 300) at the slow corner; none with the added ECO rounds | signoff-08, signoff-11 |
-| Routing | Metal2 to Metal5 for signals, no marker, no open or short | 0 router markers, 0 antenna violations, no short; no signal or clock wire above Metal5 (make top-layer-check); 46 signal ports on their TopMetal2 bond pads | signoff-08 |
-| Static IR drop | 1.55% per rail at the virus power, six VDD and six VSS core pads | 0.60% VDD (7.20 mV), 0.61% VSS (7.29 mV); at 1.25 times the power 0.75% and 0.76% against 1.94% (make ir-report) | signoff-08 |
-| Power | workload virus window | 173.9 mW at the typical corner (macros 96.9 mW, clock 36.3 mW) | signoff-08 |
-| DRC | clean, with density, seal ring and fill | clean, density included; the kit's extra rules found no marker on signoff-06's GDS; on the release GDS nine of their ten parts ended with no marker (bond-pad markers aside) and the tenth had not finished when the session ended | signoff-08, drc-extra-01, drc-extra-02 |
-| LVS | clean | clean | signoff-08 |
-| Scan | 8 chains on lnk_data[7:0] and res_data[7:0] | 978 to 979 flops a chain, 7,829 flops; shift simulation passes on the final netlist | signoff-08 |
-| BIST | all 12 macros | passes on the final netlist (make bist-sim) | signoff-08 |
-| Bench | coverage 90%, mutants 85% and 70% | 98.4% lines, 98.3% branches; mutants 93.3% and 85.0% | signoff-08 |
-| Logic checks | equivalence, RTL match, structure, crossings, gate simulation | pass on the final netlist | signoff-08 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide running 50 um | passes in straps and rings (make tm2-check) | signoff-08 |
+| Core utilization | 48% | 48.05% routed (cells 1,157,083 um2 and macros 3,169,123 um2 over 9,003,960 um2) | signoff-12 |
+| Die | square, 66 pads in the required pinout, at most 13,838,400 um2 | 3,720 um square (13,838,400 um2), core 3,000.00 x 3,001.32 um | signoff-12 |
+| Throughput | at most 66 core cycles an A-scan | 66 (FIGURE ascan_cycles) | signoff-12 |
+| Clock tree | clk insertion at most 3.5 ns, skew 0.6 ns, every sink | 3.746 ns insertion and 1.148 ns skew at the slow corner (make clock-check), from the global-route detours; not met | signoff-12 |
+| Clock slew | 150 ps at the typical corner | the command's clocks group passes (33 of 33); make clock-check finds one clock-gate pin at 192 ps | signoff-12 |
+| Electrical | Liberty and SDC slew and load limits | all met (28 of 28 items) | signoff-12 |
+| Routing | Metal2 to Metal5 for signals, no marker, no open or short | 0 router markers, 0 antenna violations, no short; no signal or clock wire above Metal5 (make top-layer-check); 46 signal ports on their TopMetal2 bond pads | signoff-12 |
+| Static IR drop | 1.55% per rail at the virus power, six VDD and six VSS core pads | 0.60% VDD (7.20 mV), 0.61% VSS (7.29 mV); at 1.25 times the power 0.75% and 0.76% against 1.94% (make ir-report) | signoff-12 |
+| Power | workload virus window | 173.9 mW at the typical corner | signoff-12 |
+| DRC | clean, with density, seal ring and fill | clean, density included (591 rules); the kit's extra rules pass on its GDS too, bond-pad markers inside the kit's pad cells aside (814, not counted by the command) | signoff-12, drc-extra-03 |
+| LVS | clean | clean (379,146 instances, 55,550 nets, 50 ports) | signoff-12 |
+| Scan | 8 chains on lnk_data[7:0] and res_data[7:0] | 978 to 979 flops a chain, 7,829 flops; shift simulation passes on the final netlist | signoff-12 |
+| BIST | all 12 macros | passes on the final netlist (make bist-sim) | signoff-12 |
+| Bench | coverage 90%, mutants 85% and 70% | 98.4% lines, 98.3% branches; mutants 93.3% and 85.0% | signoff-12 |
+| Logic checks | equivalence, RTL match, structure, crossings, gate simulation | pass on the final netlist | signoff-12 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide running 50 um | passes in straps and rings (make tm2-check) | signoff-12 |
 
 The IR maps are runs/tfm_chip_ir_VDD.png and runs/tfm_chip_ir_VSS.png of
-signoff-08. The worst cell is clkbuf_4_2_0_clk_tap_regs on VDD (7.20 mV)
+signoff-12. The worst cell is clkbuf_4_2_0_clk_tap_regs on VDD (7.20 mV)
 and wire16849 on VSS (7.29 mV), both in the middle of the core, farthest
 from the supply pads.
 
@@ -86,8 +82,8 @@ the GDS, the final netlist and its power-aware form, the LEF abstract,
 Liberty and SPEF at the slow, typical and fast corners, an SDC for each of
 func, bist and shift, the map of all 66 pads, the IR report with its maps
 and the power-virus activity and window. doc/integration.rst, section 10,
-lists each view, its make target and what is checked on it. On the
-release build it wrote the 19 views and its check passed on all of them.
+lists each view, its make target and what is checked on it. On the build
+of release 1.1 it wrote the 19 views and its check passed on all of them.
 
 ## What is closed and what is open
 
@@ -96,45 +92,46 @@ model; the full RTL at WINDOW_DEPTH 64, frozen since 3d76861; the
 self-checking bench with its eleven runs, coverage and mutants; synthesis;
 the floorplan on the frozen outline with the pad ring, macros and power
 grid; scan replacement and stitching; placement; clock trees, with the
-ring_clk clock-pin slew now within the command's bar; global and detailed
-routing with antenna repair; the ECO stages; electrical limits but one
-driver; the GDS with seal ring and fill, DRC with density and LVS clean;
-static IR drop with its report at 1.25 times the virus power; BIST and
-scan on the final netlist; the hand-off views. CI runs the model tests,
-`signoff run --only lock,design,bench,coverage,mutants`, the flow to the
-stitched placement, `signoff run --early` on it, the floorplan check and
-the bad inputs of the top-layer and overflow checks.
+clock-pin slew within the command's bar; global and detailed routing with
+antenna repair; the ECO stages; setup and hold at every corner and mode
+and every slew and load limit, on the command's figures (signoff-12); the
+GDS with seal ring and fill, DRC with density and LVS clean; static IR drop
+with its report at 1.25 times the virus power; BIST and scan on the final
+netlist; the hand-off views. CI runs the model tests, `signoff run --only
+lock,design,bench,coverage,mutants`, the flow to the stitched placement,
+`signoff run --early` on it, the floorplan check and the bad inputs of the
+top-layer and overflow checks.
 
 Open:
 
-- Timing and one load in the release: setup -0.029739 ns on one endpoint,
-  hold -0.12229 ns on two and one driver at 303.4 fF against 300 fF at
-  signoff-08. The ECO rounds added after the release met all three on the
-  same databases (signoff-11: setup +0.11551 ns, hold +0.028096 ns,
-  electrical 28 of 28); a clean `make signoff` of the current commit has
-  not run.
-- The clk tree: 3.746 ns insertion and 1.148 ns skew at signoff-08 (make
-  clock-check), from global-route detours out of the table-macro channel
-  (cts-05, cts-06, DR-41). Routing the clock nets first removed the
-  detours in a trial but met a detailed-route fault (DRT-1231); taking
-  them first in the router's order did not help. Best figure: 3.746 ns
-  and 1.148 ns (signoff-08).
+- The clk tree: 3.746 ns insertion and 1.148 ns skew at the slow corner
+  (limits 3.5 and 0.6 ns), and skew over 0.6 ns at every corner, in
+  signoff-08 and signoff-12 alike (make clock-check). The cause is the
+  global route's detour of 17 clock nets out of the channel between the tx
+  and rx table macros, over the macros (cts-05, cts-06, DR-41). Routing the
+  clock nets first removed the detours in a trial but met a detailed-route
+  fault (DRT-1231); taking them first in the router's order did not help.
+  Best figure: 3.746 ns and 1.148 ns. make clock-check also finds one
+  clock-gate pin at 192 ps of slew at the typical corner, where the
+  command's clocks group passes: it hangs on a 1.37 mm clock net behind a
+  buffer of the tree stage's wire repair (DR-49).
 - Clock nets moved by the ECO's detailed routes: make clock-wire-check
   finds 14 of 6,371 clock nets changed after the detailed route in
-  signoff-08 (DR-48). make clock-check also finds one clock-gate pin at
-  192 ps of slew at the typical corner, where the command's clocks group
-  passes.
+  signoff-12 (DR-48). The flow has a route that holds the clock wires as
+  fixed shapes, except beside the cells that a round changes, behind the
+  setting eco_hold_clock_wires (off); on the first ECO round of signoff-12's
+  route database it routed clean and changed 3 clock nets where the flow's
+  own round changed 11, with setup -0.088 ns against -0.124 ns after that
+  round (eco-06). It stays off until a full build with it has run.
 - The routing item top_layer lists the 46 signal ports and no wire. Each
   port is its bond pad, which the kit draws on TopMetal2, so the item
-  cannot pass on a padded chip; tried again with signoff 1.6d this
-  session, with the same result. The row starts with 'tool:'. The limit of
-  Metal1 to Metal5 for signals stays, the ports stay on their bond pads,
-  and make top-layer-check stands in: no signal or clock wire or via above
-  Metal5 in the final DEF (passes on signoff-07 and signoff-08).
-- The kit's extra DRC rules on the release GDS: the command had not
-  finished when the session ended; nine of its ten deck parts ended with
-  no marker, and extra0 was still running (drc-extra-02). On signoff-06's
-  GDS they found no marker (drc-extra-01).
+  cannot pass on a padded chip; tried again with signoff 1.6d on the
+  release build, with the same result. The row starts with 'tool:'. The
+  limit of Metal1 to Metal5 for signals stays, the ports stay on their bond
+  pads, and make top-layer-check stands in: no signal or clock wire or via
+  above Metal5 in the final DEF (passes on signoff-08 and signoff-12).
+- The release bars: `signoff run --release` fails on the top_layer row
+  above and on nothing else (release-02).
 
 runs/README.rst lists all runs with their records.
 
