@@ -532,10 +532,10 @@ bench run. Flow runs are named by their make target or sign-off check.
        changed cell, and a held wire that changes stops the stage
        (detail_route in flow/lib/scenes.tcl, setting eco_hold_clock_wires,
        commit 6ff3ef7). It is off until a full build has run with it.
-     - Run eco-06 (eco_setup on signoff-12's route.odb: 3 clock nets
-       changed against 11, 0 markers), and ``make clock-wire-check`` in
-       ``make signoff`` (fails on signoff-07, signoff-08 and signoff-12:
-       14 of 6,371 nets)
+     - Run eco-06 (the six ECO rounds on signoff-12's route.odb with the
+       hold: 0 markers in each, 9 clock nets changed against 14), and
+       ``make clock-wire-check`` in ``make signoff`` (fails on signoff-07,
+       signoff-08 and signoff-12: 14 of 6,371 nets)
    * - DR-49
      - One copy of the clock gate u_dout_clock_gate of lane 2's accumulator
        hangs on net18767, a 1.37 mm clock net behind the buffer wire18767

@@ -966,8 +966,8 @@ the markers that they repair (14 of 6,371 in signoff-12, DR-48). ``make
 clock-wire-check`` compares every clock net of the final database with the
 detailed route. A route that holds the clock wires as fixed shapes, except
 those beside the cells that the round changed, is in the flow behind the
-setting eco_hold_clock_wires, off until a full build has been run with it
-(eco-06).
+setting eco_hold_clock_wires, off until a full build has been run with it;
+in a trial of the six rounds it changed 9 clock nets (eco-06).
 
 The lnk_clk tree serves only the link input registers and the FIFO write side
 in the north-west. ring_clk and res_clk_div have small trees near ring_regs and

@@ -86,9 +86,37 @@ stage's database; the three of trial 3 are among the 45 left to the
 router. The stage's insertion line is the flow's estimate with the
 stage's own extraction, not make clock-check.
 
+4. The five later ECO stages, chained on trial 3's eco_setup database,
+   same code and setting, one stage after another at 8 threads (not a
+   make run, and no final, GDS or sign-off run after it):
+
+================  =========================  ==========================  ==========
+Stage             clock nets left / changed  func, trial 4               func, flow
+                  cells; markers; antenna    (signoff-12's stage in the
+                  rounds                     last column)
+================  =========================  ==========================  ==========
+eco_setup         45 / 145; 0; 2             setup -0.088 slow           -0.124
+eco_hold          16 / 98; 0; 2              hold -0.118 fast            -0.125
+eco_hold_slow     0 / 2; 0; 2                setup -0.085 slow           -0.124
+eco_setup2        4 / 18; 0; 2               setup +0.128 slow, 1 load   -0.030, 1
+                                             over                        load over
+eco_setup3        5 / 10; 0; 2               setup +0.116 slow           +0.116
+eco_hold2         6 / 14; 0; 2               hold +0.030 fast            +0.028
+================  =========================  ==========================  ==========
+
+Clock nets changed since route.odb (scripts/clock_wires.py on each
+stage's database): 3, 6, 6, 6, 7 and 9 after the six stages, against 14
+in signoff-12's final database. eco_hold2 mended four hold pins (rx0's
+A_BM[0] and tx0's A_BM[61] to A_BM[63]) where the flow's round mended one;
+it ends with 1,382 hold cells and no slew or load miss. The stages took
+496 to 676 s each (308 to 823 s in signoff-12).
+
 Status: the method is in the flow behind eco_hold_clock_wires in
 flow/tfm_chip/setup.tcl, which is 0, so the flow of the release (signoff-12)
-is unchanged. The five later ECO stages have not been run with it, and a
-full make signoff with it on is the next run. New signal wires may run
+is unchanged. With it, the chain keeps all but 9 of 6,371 clock wires as
+the detailed route left them: the nets that it leaves to the router
+beside the changed cells are the ones that change, so make
+clock-wire-check would still fail. A full make signoff with it on has not
+run. New signal wires may run
 beside a held clock wire at the layer's minimum spacing: the router checks
 them against the special boxes with the default rules.

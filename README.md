@@ -119,10 +119,12 @@ Open:
   finds 14 of 6,371 clock nets changed after the detailed route in
   signoff-12 (DR-48). The flow has a route that holds the clock wires as
   fixed shapes, except beside the cells that a round changes, behind the
-  setting eco_hold_clock_wires (off); on the first ECO round of signoff-12's
-  route database it routed clean and changed 3 clock nets where the flow's
-  own round changed 11, with setup -0.088 ns against -0.124 ns after that
-  round (eco-06). It stays off until a full build with it has run.
+  setting eco_hold_clock_wires (off). Run through all six ECO rounds on
+  signoff-12's route database it routed every round clean, changed 9
+  clock nets against the flow's 14, and ended at setup +0.116 ns and hold
+  +0.030 ns on the flow's figures (eco-06). The nets that it leaves to the
+  router beside the changed cells still change, so the check would still
+  fail; it stays off until a full build with it has run.
 - The routing item top_layer lists the 46 signal ports and no wire. Each
   port is its bond pad, which the kit draws on TopMetal2, so the item
   cannot pass on a padded chip; tried again with signoff 1.6d on the
