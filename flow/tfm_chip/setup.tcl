@@ -294,8 +294,9 @@ set route_end_iteration  64
 # The ECO's detailed routes may hold the clock wires of the detailed route
 # as fixed shapes (route_details), except those of clock nets with a
 # Metal1 or Metal2 shape within clock_hold_margin (um) of a changed cell.
-# Off in the flow until a full build with it has been run (eco-06).
-set eco_hold_clock_wires 0
+# On since eco-06 trial 4 (all six ECO rounds on signoff-12's route
+# database routed clean with it, 9 clock nets changed against 14).
+set eco_hold_clock_wires 1
 set clock_hold_margin    1.0
 set antenna_routes       3
 set rcx_rules            $platform/rcx_patterns.rules
