@@ -235,6 +235,10 @@ foreach net $incomplete {
   $net setDoNotTouch 0
 }
 legalize_changed $placed
+if {$hold_clock_wires} {
+  set clock_wire_stay [clear_clock_wires $placed $clock_hold_margin $clock_clear_reach]
+  check_placement -verbose
+}
 
 # Nets on new, moved or resized cells lose their wires and are routed again.
 set touched {}
@@ -297,10 +301,11 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $touched] nets routed again, $moved of them for new guides"
 # Clock wires on Metal1 and Metal2 beside a changed cell may cover its pins,
-# and the router cannot clear such a marker with them held (eco-06): those
-# clock nets are left to the router.
+# and the router cannot clear such a marker with them held (eco-06). The
+# changed cells moved off them where they could (clear_clock_wires); the
+# clock nets beside those that stay are left to the router.
 if {$hold_clock_wires} {
-  set clock_wire_free [clock_nets_near $changed_cells $clock_hold_margin]
+  set clock_wire_free [clock_nets_near $clock_wire_stay $clock_hold_margin]
 }
 global_connect
 stage_time repair $stage_start

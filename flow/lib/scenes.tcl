@@ -180,6 +180,175 @@ proc repair_diodes {} {
   }
 }
 
+# Boxes of the clock nets' Metal1 and Metal2 shapes, and of vias from
+# them, in bins of step dbu: a dict from "bx,by" to a list of boxes
+proc clock_shape_bins {step} {
+  set bins [dict create]
+  set pitr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] ne "CLOCK" || $wire eq "NULL"} {
+      continue
+    }
+    $pitr begin $wire
+    while {[$pitr getNextPath $path]} {
+      while {[$pitr getNextShape $pshape]} {
+        set shape [$pshape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni {Metal1 Metal2}} {
+          continue
+        }
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        lassign $box x0 y0 x1 y1
+        for {set bx [expr {$x0 / $step}]} {$bx <= $x1 / $step} {incr bx} {
+          for {set by [expr {$y0 / $step}]} {$by <= $y1 / $step} {incr by} {
+            dict lappend bins $bx,$by $box
+          }
+        }
+      }
+    }
+  }
+  return $bins
+}
+
+# True where a box overlaps one of the binned boxes
+proc box_hits {bins step x0 y0 x1 y1 {skip {}}} {
+  for {set bx [expr {$x0 / $step}]} {$bx <= $x1 / $step} {incr bx} {
+    for {set by [expr {$y0 / $step}]} {$by <= $y1 / $step} {incr by} {
+      if {![dict exists $bins $bx,$by]} {
+        continue
+      }
+      foreach box [dict get $bins $bx,$by] {
+        lassign $box a0 b0 a1 b1
+        if {$a0 < $x1 && $a1 > $x0 && $b0 < $y1 && $b1 > $y0 && $box ne $skip} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# A cell that the ECO round changed (new, moved or resized) with a clock
+# net's Metal1 or Metal2 shape within margin (um) of it moves to the
+# nearest free place in its row or the rows next to it, within
+# clock_clear_reach um, where no such shape is within margin. A held clock
+# wire over a changed cell's pin left markers that the router could not
+# clear (eco-06); this keeps the clock wires held. Cells with no such place
+# stay, and their clock nets are left to the router. Returns the cells
+# that stay beside a clock wire.
+proc clear_clock_wires {places margin reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($margin * $dbu)}]
+  set reach [expr {round($reach * $dbu)}]
+  set step [expr {20 * $dbu}]
+  set clock_bins [clock_shape_bins $step]
+
+  set changed {}
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lassign $box x0 y0 x1 y1
+    for {set bx [expr {$x0 / $step}]} {$bx <= $x1 / $step} {incr bx} {
+      for {set by [expr {$y0 / $step}]} {$by <= $y1 / $step} {incr by} {
+        dict lappend cells $bx,$by $box
+      }
+    }
+    if {[$master isCore] && [$inst getPlacementStatus] eq "PLACED"
+        && !([dict exists $places $name]
+             && [dict get $places $name] eq [list [$inst getLocation] [$master getName]])} {
+      lappend changed $inst
+    }
+  }
+
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] \
+      [[$row getSite] getWidth] [[$row getSite] getHeight]]
+  }
+  set rows [lsort -integer -index 0 $rows]
+
+  set moved 0
+  set stay {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set width [expr {[$box xMax] - $x0}]
+    set height [expr {[$box yMax] - $y0}]
+    if {![box_hits $clock_bins $step [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+            [expr {$x0 + $width + $margin}] [expr {$y0 + $height + $margin}]]} {
+      continue
+    }
+    set own [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]]
+    # Candidate places by distance: rows within reach, sites within reach
+    set candidates {}
+    foreach row $rows {
+      lassign $row ry rx0 rx1 orient site_width site_height
+      if {abs($ry - $y0) > $reach || $site_height != $height} {
+        continue
+      }
+      set first [expr {max($rx0, $x0 - $reach)}]
+      set first [expr {$rx0 + (($first - $rx0 + $site_width - 1) / $site_width) * $site_width}]
+      set last [expr {min($rx1 - $width, $x0 + $reach)}]
+      for {set x $first} {$x <= $last} {incr x $site_width} {
+        lappend candidates [list [expr {abs($x - $x0) + abs($ry - $y0)}] $x $ry $orient]
+      }
+    }
+    set found 0
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      lassign $candidate - x y orient
+      set nx1 [expr {$x + $width}]
+      set ny1 [expr {$y + $height}]
+      if {[box_hits $clock_bins $step [expr {$x - $margin}] [expr {$y - $margin}] \
+             [expr {$nx1 + $margin}] [expr {$ny1 + $margin}]]} {
+        continue
+      }
+      if {[box_hits $cells $step $x $y $nx1 $ny1 $own]} {
+        continue
+      }
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      set new [list $x $y $nx1 $ny1]
+      lassign $own a0 b0 a1 b1
+      for {set bx [expr {$a0 / $step}]} {$bx <= $a1 / $step} {incr bx} {
+        for {set by [expr {$b0 / $step}]} {$by <= $b1 / $step} {incr by} {
+          set list [dict get $cells $bx,$by]
+          dict set cells $bx,$by [lreplace $list [lsearch -exact $list $own] [lsearch -exact $list $own]]
+        }
+      }
+      for {set bx [expr {$x / $step}]} {$bx <= $nx1 / $step} {incr bx} {
+        for {set by [expr {$y / $step}]} {$by <= $ny1 / $step} {incr by} {
+          dict lappend cells $bx,$by $new
+        }
+      }
+      incr moved
+      set found 1
+      break
+    }
+    if {!$found} {
+      lappend stay $inst
+    }
+  }
+  puts "clock wires cleared: [llength $changed] changed cells, $moved moved off clock wires, [llength $stay] stay beside them"
+  return $stay
+}
+
 # Clock nets with a wire shape on Metal1 or Metal2, or a via from them,
 # within margin (um) of one of the cells
 proc clock_nets_near {cells margin} {

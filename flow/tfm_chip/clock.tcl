@@ -363,6 +363,63 @@ dict for {macro pins} $macro_pins {
 puts "macro clock buffers $macro_count"
 
 # ----------------------------------------------------------------------------
+# Gates on long nets
+# ----------------------------------------------------------------------------
+
+# The builder hangs gates on the tree's nets like macros, and its wire
+# repair can leave a gate on a long net: in signoff-08 a copy of lane 2's
+# output gate sat on a 1.37 mm net behind the repair's buffer wire18767,
+# with 192 ps of slew at its clock pin at the typical corner (DR-49). A gate
+# on a net whose pins span more than gate_net_reach gets a buffer beside
+# its clock pin.
+set gate_master [[ord::get_db] findMaster $gate_buffer]
+set gate_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""
+      || ![string match {sg13g2_buf*} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set gate_pins {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+    if {[$iterm isInputSignal]
+        && [string match {sg13g2_slgcp*} [[[$iterm getInst] getMaster] getName]]} {
+      lappend gate_pins $iterm
+    }
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {[llength $gate_pins] == 0 || $span <= $gate_net_reach} {
+    continue
+  }
+  foreach iterm $gate_pins {
+    incr gate_buffers
+    set buffer [odb::dbInst_create $block $gate_master clkbuf_gate_$gate_buffers]
+    set output [odb::dbNet_create $block clknet_gate_$gate_buffers]
+    $output setSigType CLOCK
+    lassign [$iterm getAvgXY] - x y
+    $iterm disconnect
+    $iterm connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    puts [format "gate %s on %s (%.0f um): buffer %s" \
+      [[$iterm getInst] getName] [$net getName] $span [$buffer getName]]
+  }
+}
+puts "gate buffers $gate_buffers"
+global_connect
+
+# ----------------------------------------------------------------------------
 # Domain leaves
 # ----------------------------------------------------------------------------
 

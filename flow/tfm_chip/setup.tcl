@@ -200,6 +200,13 @@ set delay_buffer         sg13g2_buf_4
 set delay_step           0.12
 set delay_diameter       60
 
+# A clock gate on a net of the tree whose pins span more than gate_net_reach
+# um gets a buffer of its own beside its clock pin (gate_buffer): the
+# builder hung a gate copy on a 1.37 mm net, 192 ps of clock-pin slew at the
+# typical corner (DR-49).
+set gate_buffer          sg13g2_buf_8
+set gate_net_reach       500
+
 # A link or ring leaf further than this from a group of its registers is
 # moved to them (um)
 set leaf_reach           250
@@ -298,6 +305,12 @@ set route_end_iteration  64
 # database routed clean with it, 9 clock nets changed against 14).
 set eco_hold_clock_wires 1
 set clock_hold_margin    1.0
+
+# Before the route of an ECO round, a changed cell with a clock wire within
+# clock_hold_margin moves to the nearest free place within clock_clear_reach
+# um that has none, so that the clock wire can stay held.
+set clock_clear_reach    20
+
 set antenna_routes       3
 set rcx_rules            $platform/rcx_patterns.rules
 
