@@ -217,6 +217,18 @@ proc clock_shape_bins {step} {
         }
       }
     }
+    foreach patch [wire_patches $wire] {
+      lassign $patch layer x0 y0 x1 y1
+      if {[$layer getName] ni {Metal1 Metal2}} {
+        continue
+      }
+      set box [list $x0 $y0 $x1 $y1]
+      for {set bx [expr {$x0 / $step}]} {$bx <= $x1 / $step} {incr bx} {
+        for {set by [expr {$y0 / $step}]} {$by <= $y1 / $step} {incr by} {
+          dict lappend bins $bx,$by $box
+        }
+      }
+    }
   }
   return $bins
 }
@@ -415,6 +427,26 @@ proc clock_nets_near {cells margin} {
         }
       }
     }
+    foreach patch [expr {$found ? {} : [wire_patches $wire]}] {
+      lassign $patch layer sx0 sy0 sx1 sy1
+      if {[$layer getName] ni {Metal1 Metal2}} {
+        continue
+      }
+      for {set bx [expr {$sx0 / $step}]} {!$found && $bx <= $sx1 / $step} {incr bx} {
+        for {set by [expr {$sy0 / $step}]} {!$found && $by <= $sy1 / $step} {incr by} {
+          if {![dict exists $bins $bx,$by]} {
+            continue
+          }
+          foreach box [dict get $bins $bx,$by] {
+            lassign $box x0 y0 x1 y1
+            if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+              set found 1
+              break
+            }
+          }
+        }
+      }
+    }
     if {$found} {
       dict set near [$net getName] 1
     }
@@ -467,7 +499,37 @@ proc clear_pin_access {} {
 # the global router passes over. The router refuses guides on a special
 # net (DRT-0218), so the clock nets' guides are set aside and put back at
 # the release.
+# The patches (RECT) of a wire, which the router adds for minimum area and
+# which the path iterator passes over: a list of {layer x0 y0 x1 y1}, the
+# layer as a dbTechLayer. Each is stored as four deltas from the point
+# before it.
+proc wire_patches {wire} {
+  set patches {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set point -1
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $::odb::dbWireDecoder_POINT} {
+      set point [$decoder getJunctionId]
+    } elseif {$op == $::odb::dbWireDecoder_RECT} {
+      if {$point < 0} {
+        error "wire_patches: a patch before any point on [[$wire getNet] getName]"
+      }
+      lassign [$wire getCoord $point] x y
+      lassign [lmap index {1 2 3 4} {$wire getData [expr {$point + $index}]}] dx0 dy0 dx1 dy1
+      lappend patches [list [$decoder getLayer] [expr {$x + $dx0}] [expr {$y + $dy0}] \
+        [expr {$x + $dx1}] [expr {$y + $dy1}]]
+    }
+  }
+  return $patches
+}
+
 proc hold_clock_wires {} {
+  set ::clock_patches_held 0
   set guides [clock_guides]
   set held {}
   set shapes 0
@@ -508,6 +570,15 @@ proc hold_clock_wires {} {
         incr shapes
       }
     }
+    # The router's patches are not in the paths; without them the router
+    # ran signal wires into them (signoff-13: 2 shorts, 20 spacing errors).
+    foreach patch [wire_patches $wire] {
+      lassign $patch layer x0 y0 x1 y1
+      set direction [expr {$x1 - $x0 >= $y1 - $y0 ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE $direction
+      incr shapes
+      incr ::clock_patches_held
+    }
     # The router's write-back takes the wire off every net that it did not
     # route as fixed, special nets included: the wire is detached for the
     # route and attached again after it.
@@ -517,7 +588,7 @@ proc hold_clock_wires {} {
     $net setSpecial
     lappend held [list $net $wire $length]
   }
-  puts "clock wires held: [llength $held] nets, $shapes shapes"
+  puts "clock wires held: [llength $held] nets, $shapes shapes, $::clock_patches_held of them patches"
   # The router keeps the special nets of its first route for the session.
   set names [lsort [lmap item $held {[lindex $item 0] getName}]]
   if {[info exists ::clock_held_names] && $names ne $::clock_held_names} {
