@@ -448,8 +448,18 @@ bench run. Flow runs are named by their make target or sign-off check.
        router's order left both detours in place (cts-06): the channel
        between the tx and rx table macros has no vertical capacity to
        spare, so the clock tracks must be held before the signal nets are
-       routed, or the channel's signal traffic lowered.
-     - Runs cts-05 and cts-06, and ``make clock-check``
+       routed, or the channel's signal traffic lowered. An incremental
+       route of the 18 detoured clock nets and the 15,603 signal nets
+       across their cells after the full route rerouted none of them,
+       since the router routes again only nets whose pins moved (cts-07).
+       All 768 clk register pins after 3.3 ns at slow lie below
+       clkbuf_3_5_0_clk_tap, whose net runs 2,796 um for 517 um of pin
+       half perimeter (signoff-12). The detour set changes with any change
+       of the tree: signoff-13, with seven more buffers, took 18 clock nets
+       out of their box, the trunk's last net by 425 um, and read 3.919 ns
+       and 1.200 ns. Best figure: 3.746 ns and 1.148 ns (signoff-12).
+     - Runs cts-05, cts-06, cts-07 and signoff-13, and ``make
+       clock-check``
    * - DR-42
      - The fast-corner hold rounds saw only fast-corner setup slack and put
        two delay cells (2.13 ns at the slow corner) on the worst slow setup
@@ -525,25 +535,38 @@ bench run. Flow runs are named by their make target or sign-off check.
        the final database in signoff-07. The ECO's guard only stops a
        repair that changes a clock net's pins.
      - medium
-     - Open. The ECO stages can hold the clock wires as fixed shapes for
-       all routes and antenna repairs of a stage (clock nets made special
-       with their wires copied as special boxes), leaving to the router
-       only the clock nets with a Metal1 or Metal2 shape within 1 um of a
-       changed cell, and a held wire that changes stops the stage
-       (detail_route in flow/lib/scenes.tcl, setting eco_hold_clock_wires,
-       commit 6ff3ef7). It is off until a full build has run with it.
-     - Run eco-06 (the six ECO rounds on signoff-12's route.odb with the
-       hold: 0 markers in each, 9 clock nets changed against 14), and
-       ``make clock-wire-check`` in ``make signoff`` (fails on signoff-07,
-       signoff-08 and signoff-12: 14 of 6,371 nets)
+     - Open. The ECO stages hold the clock wires as fixed shapes for all
+       routes and antenna repairs of a stage (clock nets made special with
+       their wires copied as special boxes; a held wire that changes stops
+       the stage), and before the route each cell that the round changed
+       with a clock net's Metal1 or Metal2 shape within 1 um moves to the
+       nearest free place within 20 um that has none; only the clock nets
+       beside a cell that finds no such place are left to the router
+       (detail_route and clear_clock_wires in flow/lib/scenes.tcl, setting
+       eco_hold_clock_wires, commit 102e37f). signoff-13 changed no clock
+       net, but the copy lacked the router's minimum-area patches, and the
+       rounds' signal wires made 2 shorts and 20 spacing errors with them.
+       Commit a2c845d holds the patches too; a full build of it has not
+       run.
+     - Runs eco-06 (hold alone: 9 clock nets changed against 14), eco-07
+       (with the moves: 0 changed after each of the six rounds on
+       signoff-12's route.odb; the patch fix on one round), signoff-13
+       (``make clock-wire-check`` passes, 0 of 6,375; routing, DRC and LVS
+       fail), and ``make clock-wire-check`` in ``make signoff`` (fails on
+       signoff-07, signoff-08 and signoff-12: 14 of 6,371 nets)
    * - DR-49
      - One copy of the clock gate u_dout_clock_gate of lane 2's accumulator
        hangs on net18767, a 1.37 mm clock net behind the buffer wire18767
-       that the tree stage's repair_design put in after the tree, together
-       with four leaf buffers: 192 ps of clock slew at its CLK pin at the
-       typical corner in signoff-08, against the own check's 150 ps.
+       that the clock builder's own wire repair (-repair_clock_nets) put in
+       after the tree, together with four leaf buffers: 192 ps of clock
+       slew at its CLK pin at the typical corner in signoff-08 and
+       signoff-12, against the own check's 150 ps.
      - low
-     - Open. The tree stage's wire repair must not take clock nets, or
-       the gate must be a sink of a leaf buffer.
-     - ``make clock-check`` (clock-pin slew item; the command's clocks
-       group passes)
+     - A clock gate on a tree net whose pins span more than 500 um gets a
+       buffer beside its clock pin ("Gates on long nets" in
+       flow/tfm_chip/clock.tcl, 7 gates). repair_clock_nets with a shorter
+       length could not be used: it also walks the held trunk (RSZ-3006).
+       The worst typical clock pin is now 0.148 ns, behind another gate
+       copy with four registers, 2 ps under the bar.
+     - Run cts-07, signoff-13, ``make clock-check`` (clock-pin slew item;
+       the command's clocks group passes)

@@ -955,19 +955,26 @@ serves the latest clk sinks. With these detours the clk tree misses the
 limits of section 8.2 (3.746 ns of insertion and 1.148 ns of skew at the
 slow corner on the layout of release 1.1, signoff-12); holding the clock
 tracks before the signal nets are routed is the open fix (design review
-DR-41). One clock gate copy of lane 2's accumulator hangs on a 1.37 mm
-clock net behind a buffer of the tree stage's wire repair and sees 192 ps
-of clock slew at the typical corner (DR-49).
+DR-41). Any change of the tree changes the set of detoured nets: the build
+of commit 102e37f (signoff-13) read 3.919 ns and 1.200 ns. A clock gate on a
+tree net whose pins span more than 500 µm gets a buffer beside its clock
+pin, since the clock builder's wire repair had left one gate copy of lane
+2's accumulator on a 1.37 mm net with 192 ps of clock slew at the typical
+corner (DR-49); with it the worst clock pin reads 148 ps there (signoff-13).
 
 The ECO rounds after the detailed route hold the clock buffers and keep the
 masters of registers, gates and test muxes, so that they change no clock
-net's pins. Their detailed routes still route again a few clock nets beside
-the markers that they repair (14 of 6,371 in signoff-12, DR-48). ``make
-clock-wire-check`` compares every clock net of the final database with the
-detailed route. A route that holds the clock wires as fixed shapes, except
-those beside the cells that the round changed, is in the flow behind the
-setting eco_hold_clock_wires, off until a full build has been run with it;
-in a trial of the six rounds it changed 9 clock nets (eco-06).
+net's pins. Without more, their detailed routes route again a few clock nets
+beside the markers that they repair (14 of 6,371 in signoff-12, DR-48).
+``make clock-wire-check`` compares every clock net of the final database
+with the detailed route. The ECO's detailed routes therefore hold the clock
+wires, with the router's patches, as fixed shapes (setting
+eco_hold_clock_wires), and each round first moves the cells that it changed
+off the clock wires' Metal1 and Metal2 shapes, by at most 20 µm. The build
+of commit 102e37f changed no clock net with it, but its copy of the wires
+lacked the patches, and 22 spacing errors and shorts between clock and
+signal wires failed routing, DRC and LVS (signoff-13); commit a2c845d holds
+the patches too and has not yet been built in full (eco-07).
 
 The lnk_clk tree serves only the link input registers and the FIFO write side
 in the north-west. ring_clk and res_clk_div have small trees near ring_regs and

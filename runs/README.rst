@@ -58,6 +58,9 @@ eco-06        6ff3ef7   routed ECO, trials  -0.088     n/a       n/a            
 signoff-12    7353031   sign-off            +0.11551   0         +0.028096       0         0      4,326,206
 release-02    7353031   sign-off, release   +0.11551   0         +0.028096       0         0      4,326,206
 drc-extra-03  7353031   DRC, extra rules    n/a        n/a       n/a             n/a       0      n/a
+cts-07        102e37f   clock tree, trial   n/a        n/a       n/a             n/a       n/a    n/a
+eco-07        102e37f   routed ECO, trials  -0.162     -0.279    +0.018 (fast)   0         0      n/a
+signoff-13    102e37f   sign-off            +0.37334   0         +0.050012       0         22     4,326,661
 ============  ========  ==================  =========  ========  ==============  ========  =====  ===============
 
 From grt-02 on, timing is read with one corner loaded a session, on the
@@ -77,7 +80,12 @@ the router's markers. signoff-09, signoff-10 and signoff-11 ran on
 copies of signoff-08's databases up to eco_setup2, so they are not clean
 builds of one commit; their hold is at the fast corner, signoff-09 and
 signoff-10 were stopped after the slack and electrical groups, and
-signoff-11 ran only the parasitics, slack, electrical and clocks groups.
+signoff-11 ran only the parasitics, slack, electrical and clocks groups. cts-07 is a tree-stage trial on signoff-12's place.odb; eco-07's row is
+its chain of the six ECO rounds on signoff-12's route.odb (the last setup
+round's and the last hold round's own figures), and its DRC column counts
+the router's markers. signoff-13's DRC column counts the command's routing
+markers (2 shorts, 20 spacing errors), which its DRC and LVS groups also
+found.
 release-01 is the release run on signoff-08's build. drc-extra-02's DRC
 column is open: the run had not finished, and its nine finished parts had
 no marker. eco-06's rows are single ECO stages on databases of signoff-11

@@ -36,11 +36,18 @@ detailed routes). `signoff run --release` on the same build fails on
 that one routing row alone (28 groups pass, release-02), as a release run
 must while a pending row is open.
 
-After 7353031, commit 4f6bf49 put a hold of the clock wires into the
-ECO's detailed routes, and 6ff3ef7 reworked it and put it behind a
-setting, eco_hold_clock_wires, that is off (eco-06); the other commits
-change records and documents. With the setting off the flow takes the
-steps of 7353031's; it has not been rebuilt since.
+After 7353031 the flow changed in three steps, none of them built into a
+release. Commit 102e37f holds the clock wires in the ECO's detailed routes,
+moves the cells that each round changes off them, and buffers clock gates
+on long tree nets (eco-06, eco-07, cts-07). Its clean build, signoff-13
+(runs/signoff-13.rst), passes make clock-wire-check and the clock-pin slew
+bar, with setup +0.37334 ns and hold +0.050012 ns, but the command fails it
+on routing, DRC and LVS: 2 shorts and 20 spacing errors between clock and
+signal wires, because the held copy of the clock wires lacked the router's
+minimum-area patches. Commit a2c845d, the flow at the head of main, holds
+the patches too; it passed one ECO round in a trial and has not been built
+in full. Figures in this README are signoff-12's unless a row names
+another run.
 
 ## Targets and results
 
@@ -56,8 +63,8 @@ run column names another run.
 | Core utilization | 48% | 48.05% routed (cells 1,157,083 um2 and macros 3,169,123 um2 over 9,003,960 um2) | signoff-12 |
 | Die | square, 66 pads in the required pinout, at most 13,838,400 um2 | 3,720 um square (13,838,400 um2), core 3,000.00 x 3,001.32 um | signoff-12 |
 | Throughput | at most 66 core cycles an A-scan | 66 (FIGURE ascan_cycles) | signoff-12 |
-| Clock tree | clk insertion at most 3.5 ns, skew 0.6 ns, every sink | 3.746 ns insertion and 1.148 ns skew at the slow corner (make clock-check), from the global-route detours; not met | signoff-12 |
-| Clock slew | 150 ps at the typical corner | the command's clocks group passes (33 of 33); make clock-check finds one clock-gate pin at 192 ps | signoff-12 |
+| Clock tree | clk insertion at most 3.5 ns, skew 0.6 ns, every sink | 3.746 ns insertion and 1.148 ns skew at the slow corner (make clock-check), from the global-route detours; not met (signoff-13: 3.919 and 1.200 ns) | signoff-12 |
+| Clock slew | 150 ps at the typical corner | the command's clocks group passes (33 of 33); make clock-check finds one clock-gate pin at 192 ps; with the gate buffers of 102e37f no pin is over, worst 148 ps (signoff-13) | signoff-12, signoff-13 |
 | Electrical | Liberty and SDC slew and load limits | all met (28 of 28 items) | signoff-12 |
 | Routing | Metal2 to Metal5 for signals, no marker, no open or short | 0 router markers, 0 antenna violations, no short; no signal or clock wire above Metal5 (make top-layer-check); 46 signal ports on their TopMetal2 bond pads | signoff-12 |
 | Static IR drop | 1.55% per rail at the virus power, six VDD and six VSS core pads | 0.60% VDD (7.20 mV), 0.61% VSS (7.29 mV); at 1.25 times the power 0.75% and 0.76% against 1.94% (make ir-report) | signoff-12 |
@@ -107,24 +114,25 @@ Open:
 - The clk tree: 3.746 ns insertion and 1.148 ns skew at the slow corner
   (limits 3.5 and 0.6 ns), and skew over 0.6 ns at every corner, in
   signoff-08 and signoff-12 alike (make clock-check). The cause is the
-  global route's detour of 17 clock nets out of the channel between the tx
-  and rx table macros, over the macros (cts-05, cts-06, DR-41). Routing the
+  global route's detour of clock nets out of the channel between the tx
+  and rx table macros, over the macros (cts-05, cts-06, cts-07, DR-41):
+  every clk register pin after 3.3 ns lies below clkbuf_3_5_0_clk_tap,
+  whose net runs 2,796 um for 517 um of pin half perimeter. Routing the
   clock nets first removed the detours in a trial but met a detailed-route
-  fault (DRT-1231); taking them first in the router's order did not help.
-  Best figure: 3.746 ns and 1.148 ns. make clock-check also finds one
-  clock-gate pin at 192 ps of slew at the typical corner, where the
-  command's clocks group passes: it hangs on a 1.37 mm clock net behind a
-  buffer of the tree stage's wire repair (DR-49).
-- Clock nets moved by the ECO's detailed routes: make clock-wire-check
-  finds 14 of 6,371 clock nets changed after the detailed route in
-  signoff-12 (DR-48). The flow has a route that holds the clock wires as
-  fixed shapes, except beside the cells that a round changes, behind the
-  setting eco_hold_clock_wires (off). Run through all six ECO rounds on
-  signoff-12's route database it routed every round clean, changed 9
-  clock nets against the flow's 14, and ended at setup +0.116 ns and hold
-  +0.030 ns on the flow's figures (eco-06). The nets that it leaves to the
-  router beside the changed cells still change, so the check would still
-  fail; it stays off until a full build with it has run.
+  fault (DRT-1231); taking them first in the router's order did not help;
+  routing the detoured nets again after the full route was refused by the
+  router, which routes again only nets whose pins moved. The detour set
+  changes with the tree: signoff-13 read 3.919 ns and 1.200 ns. Best
+  figure: 3.746 ns and 1.148 ns (signoff-12).
+- The clock-gate pin at 192 ps of slew in signoff-12 (DR-49) is mended in
+  the flow from 102e37f (signoff-13: worst pin 148 ps, 2 ps under the
+  bar), not yet in a release.
+- Clock nets moved by the ECO's detailed routes (DR-48): make
+  clock-wire-check finds 14 of 6,371 clock nets changed after the
+  detailed route in signoff-12. With the hold and the moves of 102e37f no
+  clock net changed (signoff-13, 0 of 6,375), but that build failed
+  routing, DRC and LVS on the missing patches; the fix (a2c845d) awaits a
+  clean build.
 - The routing item top_layer lists the 46 signal ports and no wire. Each
   port is its bond pad, which the kit draws on TopMetal2, so the item
   cannot pass on a padded chip; tried again with signoff 1.6d on the
@@ -134,6 +142,10 @@ Open:
   above Metal5 in the final DEF (passes on signoff-08 and signoff-12).
 - The release bars: `signoff run --release` fails on the top_layer row
   above and on nothing else (release-02).
+- The head of main (a2c845d) has no clean build: a clean `make signoff`
+  of it is the next run. No clean build yet has only 'tool:' rows open
+  with every own check passing; make clock-check still fails on
+  insertion and skew.
 
 runs/README.rst lists all runs with their records.
 
