@@ -546,8 +546,10 @@ bench run. Flow runs are named by their make target or sign-off check.
        eco_hold_clock_wires, commit 102e37f). signoff-13 changed no clock
        net, but the copy lacked the router's minimum-area patches, and the
        rounds' signal wires made 2 shorts and 20 spacing errors with them.
-       Commit a2c845d holds the patches too; a full build of it has not
-       run.
+       Commit a2c845d holds the patches too: its six rounds and final
+       stage on signoff-13's route.odb routed to 0 markers, changed no
+       clock net, and the command's routing group found only the 'tool:'
+       row (eco-07); a clean build of it has not run.
      - Runs eco-06 (hold alone: 9 clock nets changed against 14), eco-07
        (with the moves: 0 changed after each of the six rounds on
        signoff-12's route.odb; the patch fix on one round), signoff-13

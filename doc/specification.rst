@@ -974,7 +974,8 @@ off the clock wires' Metal1 and Metal2 shapes, by at most 20 µm. The build
 of commit 102e37f changed no clock net with it, but its copy of the wires
 lacked the patches, and 22 spacing errors and shorts between clock and
 signal wires failed routing, DRC and LVS (signoff-13); commit a2c845d holds
-the patches too and has not yet been built in full (eco-07).
+the patches too; a trial of its rounds on that build's route database
+routed clean (eco-07), and it has not yet been built in full.
 
 The lnk_clk tree serves only the link input registers and the FIFO write side
 in the north-west. ring_clk and res_clk_div have small trees near ring_regs and

@@ -100,5 +100,30 @@ trial script (not kept) counted the signal wire segments that come within
 0.21 um of a clock patch on the same layer, a coarse box test that is no
 DRC: 34 on signoff-13's eco_setup.odb, 0 on the trial's, and 2 on
 route.odb, the first detailed route's own result, where the router's
-check had found none. The remaining five
-rounds and a sign-off run of the fix have not run.
+check had found none.
+
+The five later rounds and the final stage followed on that trial's
+eco_setup database, one stage after another at 8 threads (not a make run;
+the GDS, the DRC and LVS groups and the project's checks did not run on it):
+
+==============  ===================  ==========================  =========
+Stage           Changed, moved,      Round's own figure (func)   Time (s)
+                stay
+==============  ===================  ==========================  =========
+eco_setup       149, 37, 0           setup +0.130 (slow)         762
+eco_hold        107, 22, 0           hold +0.011 (fast)          666
+eco_hold_slow   2, 0, 0              setup +0.129 (slow)         681
+eco_setup2      11, 1, 0             setup +0.346 (slow)         370
+eco_setup3      0, 0, 0              setup +0.367 (slow)         376
+eco_hold2       25, 2, 0             hold +0.020 (fast)          640
+==============  ===================  ==========================  =========
+
+Every route ended with 0 markers, no clock net changed after any stage
+(0 of 6,375 against route.odb, make clock-wire-check's script, also on
+the final database), and the coarse test above found no signal segment
+near a clock patch on the final database (33 on signoff-13's). ``signoff
+run signoff/tfm_chip.toml --only routing`` on the trial's final database
+(in the trial's copy of the checkout, -j 8, 235 s): OPEN, 5 of 6 items
+pass; the only failing item is the top_layer row that signoff/pending
+lists as a 'tool:' row (the 46 bond-pad ports), as in signoff-12. A clean
+build of a2c845d has not run.

@@ -45,8 +45,10 @@ bar, with setup +0.37334 ns and hold +0.050012 ns, but the command fails it
 on routing, DRC and LVS: 2 shorts and 20 spacing errors between clock and
 signal wires, because the held copy of the clock wires lacked the router's
 minimum-area patches. Commit a2c845d, the flow at the head of main, holds
-the patches too; it passed one ECO round in a trial and has not been built
-in full. Figures in this README are signoff-12's unless a row names
+the patches too. In a trial of its six ECO rounds and final stage on
+signoff-13's route database every route ended with 0 markers, no clock net
+changed, and the command's routing group found only the 'tool:' row
+(eco-07); it has not had a clean build. Figures in this README are signoff-12's unless a row names
 another run.
 
 ## Targets and results
@@ -131,8 +133,9 @@ Open:
   clock-wire-check finds 14 of 6,371 clock nets changed after the
   detailed route in signoff-12. With the hold and the moves of 102e37f no
   clock net changed (signoff-13, 0 of 6,375), but that build failed
-  routing, DRC and LVS on the missing patches; the fix (a2c845d) awaits a
-  clean build.
+  routing, DRC and LVS on the missing patches; the fix (a2c845d) passed
+  the routing group in a trial on that route database (eco-07) and awaits
+  a clean build.
 - The routing item top_layer lists the 46 signal ports and no wire. Each
   port is its bond pad, which the kit draws on TopMetal2, so the item
   cannot pass on a padded chip; tried again with signoff 1.6d on the
