@@ -11,8 +11,10 @@
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# The BIST engine is idle, so every macro takes its functional ports. The
-# register drives the macros' BIST_EN through the test_mode gate.
-set_case_analysis 0 [get_pins u_core.u_mbist.active_reg/Q]
+# mbist's active register is left free. It changes at the start and the end
+# of every BIST run and drives the BIST_EN pins of all 12 macros, the enables
+# of the accumulators' DOUT clock gates and the table DOUT loads, each a
+# one-period clk path (specification, section 12.2, steps 3 and 5). Left
+# free, those paths and both port sets of every macro are timed here.
 
 source [file join [file dirname [info script]] mission.tcl]

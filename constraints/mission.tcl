@@ -149,7 +149,6 @@ set_false_path -hold -from [get_clocks ring_clk] -to $ring_words_link
 # own. One core period bounds them, and there is no hold requirement.
 set status_sync [get_pins {
     u_core.u_ring.g_status_sync*.u_sync.u_stage0/D
-    u_core.u_ring.g_bist_fail_sync*.u_sync.u_stage0/D
     u_core.u_ring.u_bist_done_sync.u_stage0/D
     u_core.u_ring.u_bist_busy_sync.u_stage0/D
     u_core.u_ring.u_init_clear_busy_sync.u_stage0/D
@@ -157,6 +156,17 @@ set status_sync [get_pins {
 }]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks {clk lnk_clk}] -to $status_sync
 set_false_path -hold -from [get_clocks {clk lnk_clk}] -to $status_sync
+
+# The BIST fail bits are read only while the synchronized bist_done is 1, so
+# each must reach its synchronizer before bist_done does. The last fail bit is
+# written at the clk edge that ends FINISH and bist_done one clk period later,
+# at the end of CLOSE (rtl/mbist.sv). Half a period bounds the fail paths,
+# which leaves 5 ns less the clk skew between the launching registers before
+# the earliest bist_done edge can reach its synchronizer. There is no hold
+# requirement.
+set bist_fail_sync [get_pins u_core.u_ring.g_bist_fail_sync*.u_sync.u_stage0/D]
+set_max_delay 5.0 -ignore_clock_latency -from [get_clocks clk] -to $bist_fail_sync
+set_false_path -hold -from [get_clocks clk] -to $bist_fail_sync
 
 # ----------------------------------------------------------------------------
 # Scan paths between clocks

@@ -133,12 +133,12 @@ module cdc_fifo (
     // ------------------------------------------------------------------------
 
     write_when_full : assert property (
-        @(posedge lnk_domain_clk)
+        @(posedge lnk_domain_clk) disable iff (!lnk_rst_n)
         !(wr_en && wr_full)
     );
 
     read_when_empty : assert property (
-        @(posedge clk)
+        @(posedge clk) disable iff (!core_rst_n)
         !(pop && empty)
     );
 

@@ -313,14 +313,14 @@ module mbist (
     // MEN and BIST_MEN of every port stay low the cycle before and after each
     // BIST_EN change, as the macro datasheet requires.
     enable_rule : assert property (
-        @(posedge clk)
+        @(posedge clk) disable iff (!core_rst_n)
         (bist_active == $past(bist_active)) ||
             (!(|{bin_a_men, bin_b_men, tbl_men, bist_a_men, bist_b_men, bist_t_men}) &&
              !$past(|{bin_a_men, bin_b_men, tbl_men, bist_a_men, bist_b_men, bist_t_men}))
     );
 
     port_collision : assert property (
-        @(posedge clk)
+        @(posedge clk) disable iff (!core_rst_n)
         !(bist_a_men && bist_b_men && bist_a_addr == bist_b_addr)
     );
 

@@ -200,8 +200,8 @@ if {"setup" ni $repair} {
 }
 if {"setup" in $repair} {
   # repair_design passes over nets that case analysis holds constant, which
-  # the BIST enable and test_mode are in every mode. Their cases are lifted
-  # for it and set again before timing repair.
+  # the BIST enable is in bist and test_mode in func and bist. Their cases
+  # are lifted for it and set again before timing repair.
   set cases [held_cases $repair_free_cases]
   foreach {mode kind object value} $cases {
     set_mode $mode

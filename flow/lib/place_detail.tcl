@@ -8,7 +8,6 @@ set stage_start [clock milliseconds]
 source $rc_script
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 read_sdc $sdc_file
-unset_case_analysis [get_pins $repair_free_pins]
 
 estimate_parasitics -placement
 repair_design

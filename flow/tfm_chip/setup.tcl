@@ -139,10 +139,6 @@ set place_density       0.55
 set place_timing_driven 1
 set place_routability   1
 
-# The BIST enable is held constant by case analysis in every mode, so
-# repair_design would leave its 24 macro pins on one small inverter.
-set repair_free_pins    {u_core.u_mbist.active_reg/Q}
-
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -285,8 +281,8 @@ set via_resistance_fit {Via1 2.0e-2 Via2 2.0e-2 Via3 2.0e-2 Via4 2.0e-2}
 set repair_slew_margin   10
 set repair_cap_margin    10
 
-# Case analysis lifted for routed repair_design, since it holds these
-# nets constant in every mode
+# Case analysis lifted for routed repair_design, which would pass over the
+# nets that it holds: the BIST enable in bist and test_mode in func and bist
 set repair_free_cases    {u_core.u_mbist.active_reg/Q test_mode}
 
 # ----------------------------------------------------------------------------
