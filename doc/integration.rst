@@ -65,7 +65,8 @@ power virus of the specification, section 11.3.
 
 The clocks and their sources are as follows. clk, lnk_clk and ring_clk are
 mutually asynchronous, and all of them must run whenever rst_n is low or a
-soft reset is set.
+soft reset is set. Outside test mode clk and lnk_clk run at all times, and
+ring_clk may stop between its edges.
 
 ========  ===  ==========  ===================================================
 Clock     Dir  Frequency   Source

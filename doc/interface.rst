@@ -193,16 +193,16 @@ Output delay of ring_out                    0 ns             40 ns
 The configuration is held in ring_regs and has the fields below. rst_n sets
 them to the reset values given.
 
-=====  ============  =====  ==============================================================
+=====  ============  =====  ====================================================================
 Bits   Name          Reset  Meaning
-=====  ============  =====  ==============================================================
+=====  ============  =====  ====================================================================
 0      core_reset    0      soft reset of the core while 1 (specification, section 2.5)
 1      link_reset    0      soft reset of the link while 1
 2      bist_start    0      a change from 0 to 1 between two updates requests one BIST run
-3      status_clear  0      1 at an update clears every sticky status bit once
+3      status_clear  0      1 at an update clears every sticky status bit, at each such update
 11:4   amp_gain      1      amplitude gain
 15:12  amp_shift     0      amplitude right shift
-=====  ============  =====  ==============================================================
+=====  ============  =====  ====================================================================
 
 4.3 Capture word
 ----------------
@@ -305,12 +305,12 @@ every bench run that the two ports never meet on one word.
 ------------------------------
 
 The fit unit and the lanes never use a bank in the same cycle. From a tile end
-until the fit's last result word (fit_busy), and during the initial clear,
-every A-scan header is dropped whole (specification, section 3.3). A tile end is
-held while the banks are busy, and its fit starts when they are free. The fit
-starts only after the tile's last write-back (specification, section 6.3). The
-assertion fit_after_updates in accumulator checks in every bench run that no
-fit read or clear meets an update in A0 to A2.
+until the fit's last result word (fit_busy), and during the initial clear, every
+A-scan header is dropped whole (specification, section 3.3). A tile end is held
+from its header until its fit starts, whatever it waits for. Its fit starts when
+the banks are free. The fit starts only after the tile's last write-back
+(specification, section 6.3). The assertion fit_after_updates in accumulator
+checks in every bench run that no fit read or clear meets an update in A0 to A2.
 
 7.3 A table write and a lane lookup
 -----------------------------------
@@ -416,7 +416,8 @@ reset and in the first cycle after it ends.
        words without lnk_sof are dropped without a flag.
    * - rst_n
      - ring
-     - ring_load and ring_in are ignored, and ring_out is 0.
+     - ring_load and ring_in are ignored, and the shift register and ring_out
+       are 0.
      - A ring_load is taken as an update and a capture.
    * - rst_n
      - result

@@ -253,18 +253,21 @@ words, and every word with both lnk_valid and lnk_sof counts. The reference
 model names a frame by this number.
 
 A frame that is still short of its count, or a header whose word 1 has not
-arrived, stays pending while the link is idle. It makes no update, sets no flag
-and ends no tile until a later word decides its outcome.
+arrived, stays pending while the link is idle. It makes no update and sets no
+further flag until a later word decides its outcome. A tile end at its header
+takes effect at once (section 3.4).
 
 3.2 Tile sequence and board rules
 ---------------------------------
 
 The board sends a tile as 32 table frames, one for each element in any order,
 followed by the tile's 1,024 A-scan frames in any order, the last of them of
-type 1. The full table is sent before every tile. Idle cycles may separate the
-words of a frame, in which case the lanes wait for late samples and the rate
-falls. The board keeps the rules below, in which a frame's start is the link
-cycle of its lnk_sof word.
+type 1. The full table is sent before every tile. The chip counts neither table
+frames nor A-scans, so a tile's result sums the A-scans accepted in it, looked
+up in the table as last written. Idle cycles may separate the words of a frame,
+in which case the lanes wait for late samples and the rate falls. The board
+keeps the rules below, in which a frame's start is the link cycle of its lnk_sof
+word.
 
 .. list-table::
    :header-rows: 1
@@ -363,13 +366,14 @@ bytes, except a tile end discarded with tile_end_overrun.
 
 The fit starts reading 5 cycles after the tile's last update, which is the last
 group of the tile's last accepted A-scan leaving L5. When that frame was dropped
-or cut, the fit starts 5 cycles after the lanes are idle. While the banks are
-busy with the initial clear or the fit of the previous tile, the tile end is
-held, and its fit runs when they are free. One tile end can be held. A tile end
-that is held when BIST is requested, or that arrives while BIST is requested or
-running, waits until BIST ends, and its fit then reads zero bins. fit_busy
-(capture bit 47) is set from a tile end until the fit's last result word, and
-every A-scan header in that time is dropped with ascan_busy_drop.
+or cut, the fit starts 5 cycles after the lanes are idle. A tile end is held
+from its header until its fit starts, whatever it waits for. While the banks are
+busy with the initial clear or the fit of the previous tile, its fit waits until
+they are free. One tile end can be held. A tile end that is held when BIST is
+requested, or that arrives while BIST is requested or running, waits until BIST
+ends, and its fit then reads zero bins. fit_busy (capture bit 47) is set from a
+tile end until the fit's last result word, and every A-scan header in that time
+is dropped with ascan_busy_drop.
 
 4. Results
 ==========
@@ -1121,10 +1125,10 @@ steps below.
 1. The parser stops accepting frames, and an unfinished frame is cut with
    short_frame. When a tile is open or a tile end is held, tile_abandoned is
    set. The tile stays open.
-2. mbist waits until the lanes are idle, no fit runs or is about to start, the
-   initial clear has ended and no table entry is being written. A fit that has
-   started runs to its last result word. A tile end that is held, or that
-   arrives during the run, waits until the run ends.
+2. mbist waits until the lanes are idle, no fit runs, the initial clear has
+   ended and no table entry is being written. A fit that has started runs to its
+   last result word. A tile end that is held, or that arrives during the run,
+   waits until the run ends.
 3. Every MEN and BIST_MEN is held low for one cycle, BIST_EN rises on all 12
    macros, and one idle cycle follows.
 4. March C- runs on all macros in parallel at 100 MHz through their BIST ports,
