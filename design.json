@@ -75,6 +75,7 @@
       "+test=spacing",
       "+test=ppm",
       "+test=bist",
+      "+test=bist_reset",
       "+test=ring",
       "+test=test_mode"
     ]

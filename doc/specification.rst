@@ -1180,6 +1180,8 @@ Run                          Content
                              pixels reach a coherent sum of -2^21
 ``+test=bist``               BIST idle, in mid-traffic, during a fit, and requested during
                              core_reset
+``+test=bist_reset``         rst_n about 3,000 cycles into March C-, then a new table and a
+                             tile, and rst_n at each clk edge around both BIST_EN edges
 ``+test=ring``               readback, status and status_clear, FIFO overflow with
                              status_clear held, gain written while a tile is open and during
                              a fit

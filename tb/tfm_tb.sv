@@ -1513,6 +1513,115 @@ module tfm_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Test: rst_n during memory BIST
+    // ------------------------------------------------------------------------
+
+    // With idle lanes and the bench's clock phases, BIST_EN rises at the fifth
+    // clk edge after the ring update that requests the run and stays high for
+    // the march and its two idle cycles. No port shows BIST_EN, so cuts near
+    // its edges are counted in clk edges from the update.
+    localparam int BIST_RISE = 5;
+    localparam int BIST_HIGH = 10242;
+
+    // capture with no status, BIST result or fit after rst_n
+    task automatic check_after_reset(input string label, input logic [15:0] cfg, input bit clearing);
+        logic [63:0] capture;
+        ring_capture(cfg, capture);
+        check_capture(label, capture, cfg, 16'h0, 16'hFFFF);
+        if (capture[45:32] !== 14'h0 || capture[CAP_FIT_BUSY] !== 1'b0 ||
+            capture[CAP_INIT_CLEAR] !== clearing)
+            fail($sformatf("%s: capture bits 47:32 are %h after rst_n", label, capture[47:32]));
+        $display("%s: capture bits 47:32 are %h", label, capture[47:32]);
+    endtask
+
+    task automatic load_full_table();
+        for (int element = 0; element < ELEMENTS; element++)
+            load_random_table(element, 40, 85);
+        link_idle(300);
+    endtask
+
+    // BIST requested from idle lanes and cut by rst_n just after clk edge
+    // `edge_count` from the ring update
+    task automatic cut_bist(input string label, input int edge_count);
+        realtime request;
+        realtime cut_edge;
+        request  = ring_write_load_edge();
+        cut_edge = clk_rise_after(request) + (edge_count - 1) * clk_period;
+        fork
+            ring_write(cfg_now | CFG_BIST_START);
+            begin
+                wait_until(cut_edge - 0.5 * clk_period);
+                reset_pulse();
+            end
+        join
+        ring_ready_after(reset_release);
+        check_after_reset($sformatf("%s, cut at clk edge %0d", label, edge_count), cfg_now, 1'b1);
+    endtask
+
+    task automatic test_bist_reset();
+        realtime     request;
+        realtime     cut_edge;
+        logic [63:0] capture;
+        deadline = 1.5e6;
+        power_up();
+        fork
+            begin
+                ring_ready_after(reset_release);
+                ring_write(config_word(3, 2));
+            end
+            begin
+                link_wait_until(link_first_edge(reset_release));
+                load_full_table();
+            end
+        join
+
+        // rst_n about 3,000 cycles into March C-, between two clk edges
+        request = ring_write_load_edge();
+        ring_write(cfg_now | CFG_BIST_START);
+        wait_until(request + 1600 * clk_period);
+        ring_capture(cfg_now, capture);
+        check_capture("bist_reset: March C- running", capture, cfg_now, 16'h0, 16'hFFFF);
+        if (capture[CAP_BIST_BUSY] !== 1'b1 || capture[CAP_BIST_DONE] !== 1'b0)
+            fail($sformatf("bist_reset: capture in the run shows done %b, busy %b",
+                           capture[CAP_BIST_DONE], capture[CAP_BIST_BUSY]));
+        cut_edge = clk_rise_after(request) + 2999 * clk_period;
+        if ($realtime > cut_edge - 0.5 * clk_period)
+            fail("bench schedule missed the cut in March C-");
+        wait_until(cut_edge - 0.5 * clk_period);
+        reset_pulse();
+
+        // new table from the first link cycle, and a tile after the clear
+        fork
+            begin
+                ring_ready_after(reset_release);
+                check_after_reset("bist_reset: initial clear after the cut", config_word(5, 1), 1'b1);
+            end
+            begin
+                link_wait_until(link_first_edge(reset_release));
+                load_full_table();
+            end
+        join
+        send_random_tile(4, 0, ELEMENTS - 1, 5, 1);
+        wait_all_tiles(8000);
+        check_after_reset("bist_reset: tile after the cut", cfg_now, 1'b0);
+
+        // cuts from the request's crossing to the second march operation
+        for (int edge_count = BIST_RISE - 4; edge_count <= BIST_RISE + 2; edge_count++)
+            cut_bist("bist_reset: BIST entry", edge_count);
+
+        // cuts from the last march operation to bist_done
+        for (int edge_count = BIST_RISE + BIST_HIGH - 2; edge_count <= BIST_RISE + BIST_HIGH + 3;
+             edge_count++)
+            cut_bist("bist_reset: BIST exit", edge_count);
+
+        // the table macros again, and a tile
+        reload_table();
+        send_random_tile(3, 0, 3, 1, 0);
+        wait_all_tiles(8000);
+        check_after_reset("bist_reset: end", cfg_now, 1'b0);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Test: resets in mid-traffic and the first access after each
     // ------------------------------------------------------------------------
 
@@ -2001,18 +2110,19 @@ module tfm_tb;
         $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
 
         case (test_name)
-            "workload":  test_workload();
-            "tile":      test_tile();
-            "frames":    test_frames();
-            "small":     test_small();
-            "ppm":       test_ppm();
-            "spacing":   test_spacing();
-            "ring":      test_ring();
-            "bist":      test_bist();
-            "resets":    test_resets();
-            "reset_cdc": test_reset_cdc();
-            "test_mode": test_test_mode();
-            default:     fail($sformatf("unknown test %s", test_name));
+            "workload":   test_workload();
+            "tile":       test_tile();
+            "frames":     test_frames();
+            "small":      test_small();
+            "ppm":        test_ppm();
+            "spacing":    test_spacing();
+            "ring":       test_ring();
+            "bist":       test_bist();
+            "bist_reset": test_bist_reset();
+            "resets":     test_resets();
+            "reset_cdc":  test_reset_cdc();
+            "test_mode":  test_test_mode();
+            default:      fail($sformatf("unknown test %s", test_name));
         endcase
 
         link_idle(4);
