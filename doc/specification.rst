@@ -128,15 +128,17 @@ the locked limits use them.
 =====  ============================================  =================================================
 Mode   Clocks                                        Held by case analysis
 =====  ============================================  =================================================
-func   clk, lnk_clk, ring_clk, res_clk_div, res_clk  test_mode = 0, scan_en = 0, BIST enable = 0
+func   clk, lnk_clk, ring_clk, res_clk_div, res_clk  test_mode = 0, scan_en = 0
 bist   as func                                       test_mode = 0, scan_en = 0, BIST enable = 1
 shift  every domain on clk at 20 MHz (50 ns)         test_mode = 1, with scan_en and rst_n left free
 =====  ============================================  =================================================
 
 BIST enable is mbist's ``bist_active``, which drives the BIST_EN pin of every
-macro. In shift mode scan_en and rst_n are left free, so the capture paths and
-the reset tree are timed too. In test mode lnk_clk, ring_clk and res_clk_div
-are each replaced by clk through a clock_mux.
+macro. It is left free in func, so its edges at the start and the end of every
+run are timed there, and so are both port sets of every macro. In shift mode
+scan_en and rst_n are left free, so the capture paths and the reset tree are
+timed too. In test mode lnk_clk, ring_clk and res_clk_div are each replaced by
+clk through a clock_mux.
 
 2.3 Reset sources
 -----------------
@@ -737,6 +739,11 @@ Link input                   10 - 4.5 - 0.3 = 5.2 ns for pad, wire and setup, so
 Result output                20 - 9 = 11 ns of the 20 ns period, with data and res_clk
                              launched from the same edge so that only their skew counts
 Fit unit                     one cycle a stage for the multipliers, square roots and dividers
+BIST enable                  one period from mbist's active register to the 12 BIST_EN pins,
+                             the DOUT clock gate enables and the table DOUT loads (func)
+BIST fail to the ring        5 ns from the clk edge to each bist_fail synchronizer, clock
+                             latency left out, so every fail bit arrives there before
+                             bist_done, which is launched one period later
 ===========================  ==================================================================
 
 8.2 Clock insertion
