@@ -3,16 +3,18 @@
 # ----------------------------------------------------------------------------
 
 # The caller loads one corner (CORNERS), names the checks (REPAIR, setup or
-# hold or both) and the stage (STAGE) as in route_repair.tcl, and gives the input
-# stage's SPEF. Only nets on new, moved or resized cells are routed again.
+# hold or both, or ties alone) and the stage (STAGE) as in route_repair.tcl,
+# and gives the input stage's SPEF. Only nets on new, moved or resized cells
+# are routed again.
 
 source [file dirname [info script]]/scenes.tcl
 set stage_start [clock milliseconds]
 set repair $::env(REPAIR)
 set stage  $::env(STAGE)
-set unknown [lsearch -all -inline -not -regexp $repair {^(setup|hold)$}]
-if {[llength $corners] != 1 || [llength $repair] == 0 || [llength $unknown] > 0} {
-  error "eco.tcl wants one corner and REPAIR of setup and hold, got '$corners' and '$repair'"
+set unknown [lsearch -all -inline -not -regexp $repair {^(setup|hold|ties)$}]
+if {[llength $corners] != 1 || [llength $repair] == 0 || [llength $unknown] > 0
+    || ("ties" in $repair && [llength $repair] > 1)} {
+  error "eco.tcl wants one corner and REPAIR of setup and hold, or ties, got '$corners' and '$repair'"
 }
 
 load_modes 1
@@ -227,6 +229,9 @@ if {"hold" in $repair} {
   if {[info exists ::env(PIN_SLACKS)] && $::env(PIN_SLACKS) ne ""} {
     hold_pin_repair $::env(PIN_SLACKS)
   }
+}
+if {"ties" in $repair} {
+  move_ties $tie_reach
 }
 foreach inst $held_cells {
   $inst setDoNotTouch 0

@@ -111,6 +111,55 @@ proc legalize_changed {places} {
   }
 }
 
+# Tie cells farther than reach (um) from a load pin move onto the middle of
+# their loads, and legalize_changed then puts them on the nearest free site.
+# A tie cell's output is too weak for a long wire, and repair_design passes
+# over constant nets.
+proc move_ties {reach} {
+  set block [ord::get_db_block]
+  set limit [expr {$reach * [$block getDbUnitsPerMicron]}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match $::tie_masters [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set load_x {}
+    set load_y {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[$load getInst] ne $inst} {
+          set pin [$load getBBox]
+          lappend load_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+          lappend load_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        }
+      }
+    }
+    set far 0
+    foreach load_xi $load_x load_yi $load_y {
+      if {abs($load_xi - $x) + abs($load_yi - $y) > $limit} {
+        set far 1
+      }
+    }
+    if {!$far} {
+      continue
+    }
+    set middle_x [expr {[tcl::mathop::+ {*}$load_x] / [llength $load_x]}]
+    set middle_y [expr {[tcl::mathop::+ {*}$load_y] / [llength $load_y]}]
+    $inst setLocation [expr {$middle_x - ([$box xMax] - [$box xMin]) / 2}] \
+      [expr {$middle_y - ([$box yMax] - [$box yMin]) / 2}]
+    incr moved
+  }
+  puts "ties: $moved tie cells farther than $reach um from a load moved to their loads"
+  return $moved
+}
+
 # Detailed route, then diodes and another route while antenna violations
 # remain. The router's layer choice differs from the global route's, so
 # nets that passed at global route can break the ratio here.

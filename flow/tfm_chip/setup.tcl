@@ -307,6 +307,12 @@ set clock_hold_margin    1.0
 # um that has none, so that the clock wire can stay held.
 set clock_clear_reach    20
 
+# Global placement can leave tie cells hundreds of um from their loads,
+# where their weak output breaks the slew limit at a macro pin. The last ECO
+# round moves every tie cell farther than tie_reach (um) from a load.
+set tie_masters          sg13g2_tie*
+set tie_reach            50
+
 set antenna_routes       3
 set rcx_rules            $platform/rcx_patterns.rules
 
