@@ -1201,7 +1201,7 @@ Run                          Content
 ===========================  ==================================================================
 
 In the sign-off bench check on the RTL (``signoff run --only bench``) the
-eleven runs pass in 11.5 s of simulation (run mutants-02). The results of the
+twelve runs pass in 13.1 s of simulation (run mutants-03). The results of the
 sign-off mutation and coverage checks on the same bench are given below.
 
 ==================================  ====================  ========
@@ -1213,8 +1213,7 @@ Line coverage                       98.4%                 90%
 Branch coverage                     98.3%                 90%
 ==================================  ====================  ========
 
-The mutant figures are those of run mutants-02, and the coverage figures
-those of run checks-01.
+The mutant and coverage figures are those of run mutants-03.
 
 13.2 Sign-off
 -------------
