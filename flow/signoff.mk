@@ -11,13 +11,14 @@ CHECK_TCL      = openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
 BIST_STUCK    ?= g_lane[2].u_bank.u_sram_q
 
 # Checks of make signoff, in their order after the command's run
-SIGNOFF_STEPS := signoff-run ir-map ir-report bist-sim xcheck clock-check clock-wire-check tm2-check top-layer-check size-check scan-sim
+SIGNOFF_STEPS := signoff-run ir-map ir-report bist-sim xcheck clock-check clock-wire-check bist-enable-check tm2-check top-layer-check size-check scan-sim
 SIGNOFF_DRY   := $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 export CHECKS_DIR
 
 .PHONY: signoff signoff-run bist-sim bist-sim-fault xcheck xcheck-drop \
-        clock-check clock-check-slew tm2-check tm2-check-drawn top-layer-check \
+        clock-check clock-check-slew bist-enable-check bist-enable-check-bad \
+        tm2-check tm2-check-drawn top-layer-check \
         top-layer-check-bad size-check size-check-bad overflow-check overflow-check-bad
 
 # ----------------------------------------------------------------------------
@@ -99,6 +100,16 @@ clock-check-slew:
 	$(if $(CLOCK_DB),CLOCK_DB=$(CLOCK_DB)) CLOCK_THREADS=$(CHECK_THREADS) \
 	    CLOCK_EXTRA_SDC=tests/clock/tight_clock_slew.sdc \
 	    $(CHECK_TCL) scripts/clock_report.tcl; test $$? -eq 1
+
+# ----------------------------------------------------------------------------
+# BIST enable at the macros
+# ----------------------------------------------------------------------------
+
+bist-enable-check:
+	$(if $(BIST_DB),BIST_DB=$(BIST_DB)) $(CHECK_TCL) scripts/bist_enable_check.tcl
+
+bist-enable-check-bad:
+	$(if $(BIST_DB),BIST_DB=$(BIST_DB)) BIST_FAULT=late $(CHECK_TCL) scripts/bist_enable_check.tcl; test $$? -eq 1
 
 # ----------------------------------------------------------------------------
 # TopMetal2 spacing
