@@ -8,8 +8,9 @@ Darbhanga-TFM design review
 The findings of the design review are listed below with the failing case, the
 severity, the fix or the reason for none, and the test or run that covers it.
 DR-1 to DR-13 were found on the first architecture, DR-14 to DR-18 on the fixed
-one, DR-19 to DR-23 while the specification was written, DR-24 in the RTL, and
-DR-25 to DR-49 in the layout flow and its sign-off runs.
+one, DR-19 to DR-23 while the specification was written, DR-24 in the RTL,
+DR-25 to DR-49 and DR-54 in the layout flow and its sign-off runs, and DR-50 to
+DR-53 in the RTL assertions and the constraints of the laid-out chip.
 Bench tests are runs of tb/tfm_tb.sv named by their plusargs (specification,
 section 13.1). RTL assertions are named with their module and hold in every
 bench run. Flow runs are named by their make target or sign-off check.
@@ -457,8 +458,12 @@ bench run. Flow runs are named by their make target or sign-off check.
        half perimeter (signoff-12). The detour set changes with any change
        of the tree: signoff-13, with seven more buffers, took 18 clock nets
        out of their box, the trunk's last net by 425 um, and read 3.919 ns
-       and 1.200 ns. Best figure: 3.746 ns and 1.148 ns (signoff-12).
-     - Runs cts-05, cts-06, cts-07 and signoff-13, and ``make
+       and 1.200 ns. signoff-14, placed with the BIST enable timed, read
+       3.520 ns and 0.775 ns at slow, and signoff-15, with the tie cells
+       moved out of the centre channel by eco_ties and the clock wires
+       unchanged, 3.488 ns and 0.764 ns; both pass at typical and fast.
+       Best figure: 3.488 ns (met) and 0.764 ns (signoff-15).
+     - Runs cts-05, cts-06, cts-07, signoff-13 and signoff-15, and ``make
        clock-check``
    * - DR-42
      - The fast-corner hold rounds saw only fast-corner setup slack and put
@@ -535,7 +540,7 @@ bench run. Flow runs are named by their make target or sign-off check.
        the final database in signoff-07. The ECO's guard only stops a
        repair that changes a clock net's pins.
      - medium
-     - Open. The ECO stages hold the clock wires as fixed shapes for all
+     - The ECO stages hold the clock wires as fixed shapes for all
        routes and antenna repairs of a stage (clock nets made special with
        their wires copied as special boxes; a held wire that changes stops
        the stage), and before the route each cell that the round changed
@@ -549,13 +554,17 @@ bench run. Flow runs are named by their make target or sign-off check.
        Commit a2c845d holds the patches too: its six rounds and final
        stage on signoff-13's route.odb routed to 0 markers, changed no
        clock net, and the command's routing group found only the 'tool:'
-       row (eco-07); a clean build of it has not run.
+       row (eco-07). signoff-14, a clean build with the patches held, and
+       signoff-15 with its eco_ties round changed no clock net and routed
+       clean.
      - Runs eco-06 (hold alone: 9 clock nets changed against 14), eco-07
        (with the moves: 0 changed after each of the six rounds on
        signoff-12's route.odb; the patch fix on one round), signoff-13
        (``make clock-wire-check`` passes, 0 of 6,375; routing, DRC and LVS
-       fail), and ``make clock-wire-check`` in ``make signoff`` (fails on
-       signoff-07, signoff-08 and signoff-12: 14 of 6,371 nets)
+       fail), signoff-14 and signoff-15 (``make clock-wire-check`` passes,
+       0 of 6,491; routing, DRC and LVS clean), and ``make
+       clock-wire-check`` in ``make signoff`` (fails on signoff-07,
+       signoff-08 and signoff-12: 14 of 6,371 nets)
    * - DR-49
      - One copy of the clock gate u_dout_clock_gate of lane 2's accumulator
        hangs on net18767, a 1.37 mm clock net behind the buffer wire18767
@@ -568,7 +577,80 @@ bench run. Flow runs are named by their make target or sign-off check.
        buffer beside its clock pin ("Gates on long nets" in
        flow/tfm_chip/clock.tcl, 7 gates). repair_clock_nets with a shorter
        length could not be used: it also walks the held trunk (RSZ-3006).
-       The worst typical clock pin is now 0.148 ns, behind another gate
-       copy with four registers, 2 ps under the bar.
-     - Run cts-07, signoff-13, ``make clock-check`` (clock-pin slew item;
-       the command's clocks group passes)
+       The worst typical clock pin was 0.148 ns in signoff-13, behind
+       another gate copy with four registers, and 0.128 ns in signoff-14
+       and signoff-15.
+     - Runs cts-07, signoff-13, signoff-14 and signoff-15, ``make
+       clock-check`` (clock-pin slew item; the command's clocks group
+       passes)
+   * - DR-50
+     - rst_n cutting a memory BIST run cleared mbist's active register
+       asynchronously, so bist_active fell while a BIST MEN had been high in
+       the cycle before, and enable_rule fired at the next clk edge. The
+       chip itself recovers (specification, section 12.2).
+     - low
+     - enable_rule and port_collision in mbist, and write_when_full and
+       read_when_empty in cdc_fifo, are disabled while their domain's
+       asynchronous reset is low, as the other assertions are. No gate
+       changes, since synthesis ignores the assertions.
+     - ``+test=bist_reset`` (fails on enable_rule with the earlier
+       assertion, passes with the fix; run mutants-03)
+   * - DR-51
+     - func held mbist's active register at 0 and bist at 1 by case
+       analysis, and shift holds the BIST enable at 0 through test_mode, so
+       no setup or hold check covered the register's edges at the start and
+       end of every run, into the BIST_EN pins of all 12 macros, the DOUT
+       clock gate enables and the table DOUT loads. A late edge gives false
+       BIST fails or a wrong word in the first accesses after a run.
+     - medium
+     - func leaves the register free (constraints/func.sdc; specification,
+       sections 2.2 and 8.1), so its paths to the DOUT clock gates and
+       loads, and both port sets of every macro, are timed and repaired at
+       every corner. The kit's macro Liberty gives A_BIST_EN and B_BIST_EN
+       no timing check, and the timer refuses them as endpoints
+       (STA-1551), so ``make bist-enable-check`` times the 20 pins against
+       one clk period and their own macro's clock.
+     - Run signoff-15: the command's slack group (worst path from the
+       register +2.57 ns at slow, +0.18 ns hold at fast, by a probe on its
+       SPEF) and ``make bist-enable-check`` (worst +2.899 ns at slow, lane
+       0's I bank; fails with 10 ns added to every arrival)
+   * - DR-52
+     - The 12 bist_fail bits and bist_done crossed into ring_clk under the
+       same 10 ns bound with clock latency left out. The last fail bit is
+       written one clk period before bist_done, so a slow fail path, a fast
+       bist_done path and the clk skew between their registers could let a
+       capture show bist_done 1 with a fail bit still 0, a pass read for a
+       failing macro.
+     - medium
+     - The bist_fail paths are bounded at 5 ns (constraints/mission.tcl,
+       specification section 8.1), which leaves 5 ns less the clk skew
+       between the launching registers before bist_done can reach its
+       synchronizer.
+     - Run signoff-15: the command's slack group, worst fail path 1.88 ns
+       of its 5 ns at slow; the 13 launching registers' clock arrivals lie
+       within 0.084 ns (3.021 to 3.105 ns at slow)
+   * - DR-53
+     - The reverse order at a core_reset. A core_reset after a finished run
+       clears bist_done and the fail bits at the same clk edge, and they
+       cross on separate synchronizers, so a capture in between can show
+       bist_done 1 with the fail bits already 0. Found by reasoning on
+       DR-52, not seen in a run.
+     - low
+     - Open, no fix. The board reads bist_fail from the first capture that
+       shows bist_done (integration notes, section 9), before it resets the
+       core. A fix would clear the fail bits a cycle after bist_done in
+       rtl/mbist.sv.
+     - none
+   * - DR-54
+     - Global placement left the 260 tie cells of the table macros'
+       A_BIST_BM pins 200 to 700 um from their pins, and a tie cell cannot
+       drive such a wire: tx0's A_BIST_BM[41] read 0.614 ns of slew at
+       slow against 0.595 ns, and [41] and [42] were over at typical and
+       fast (signoff-14). repair_design passes over constant nets, so no
+       ECO round mended them, though each round's own line counted them.
+     - medium
+     - The last ECO stage, eco_ties, moves every tie cell farther than 50
+       um from a load onto its loads, legalizes it and routes its nets
+       again with the clock wires held (move_ties in flow/lib/scenes.tcl).
+       Placement itself still puts ties with the logic.
+     - Run signoff-15 (260 ties moved, electrical 28 of 28 items)

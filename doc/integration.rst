@@ -243,12 +243,13 @@ On the signoff-06 layout the check of ``make handoff`` passed on all 19
 files, and ``make handoff-check-bad`` passed. On the release build
 (signoff-08, release 1.0) ``make handoff`` wrote the 19 views and its check
 passed on all of them. That run named the IR report's path on the command
-line, since at commit 5813cd8 the hand-off's variable for it had the name
-of the IR report command of ``make ir-report`` and took its value; the
-variable is HANDOFF_IR since. On the build of release 1.1 (signoff-12,
-commit 7353031) ``make handoff`` wrote the 19 views, with the IR report of
-its make signoff and without a path on the command line, and its check
-passed on all of them.
+line, since at commit 5813cd8 the hand-off's variable for it had the name of
+the IR report command of ``make ir-report`` and took its value; the variable
+is HANDOFF_IR since. On the build of release 1.1 (signoff-12, commit 7353031)
+``make handoff`` wrote the 19 views, with the IR report of its make signoff
+and without a path on the command line, and its check passed on all of them.
+On the build of signoff-15 it wrote the 19 views again, with that run's IR
+report, and its check passed on all of them.
 
 The synthesized netlist of ``make synth`` and the placed database of
 ``make place`` are intermediate views and are not handed over.

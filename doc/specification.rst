@@ -958,35 +958,29 @@ built from the root to the centroid of the core-domain sinks, and the
 balanced tree is built from its end. The trunk has 1.4 ns of the insertion
 budget of section 8.2.
 
-The clock nets take the default rule and are routed with the signal nets.
-In the channel between the tx and rx table macros, whose vertical tracks
-the window register file fills, the global router takes 17 clock nets out
-of the channel and over the macros, among them clknet_3_5_0_clk_tap, which
-serves the latest clk sinks. With these detours the clk tree misses the
-limits of section 8.2 (3.746 ns of insertion and 1.148 ns of skew at the
-slow corner on the layout of release 1.1, signoff-12); holding the clock
-tracks before the signal nets are routed is the open fix (design review
-DR-41). Any change of the tree changes the set of detoured nets: the build
-of commit 102e37f (signoff-13) read 3.919 ns and 1.200 ns. A clock gate on a
-tree net whose pins span more than 500 µm gets a buffer beside its clock
-pin, since the clock builder's wire repair had left one gate copy of lane
-2's accumulator on a 1.37 mm net with 192 ps of clock slew at the typical
-corner (DR-49); with it the worst clock pin reads 148 ps there (signoff-13).
+The clock nets take the default rule and are routed with the signal nets. In
+the channel between the tx and rx table macros, whose vertical tracks the
+window register file fills, the global router takes clock nets out of the
+channel and over the macros. With these detours the clk tree misses the skew
+limit of section 8.2 at the slow corner, with 0.764 ns on the layout of
+signoff-15, whose insertion of 3.488 ns is within its limit, and meets both
+limits at the typical and fast corners. Holding the clock tracks before the
+signal nets are routed is the open fix (design review DR-41). The set of
+detoured nets changes with the placement and the tree. A clock gate on a tree
+net whose pins span more than 500 µm gets a buffer beside its clock pin, since
+the clock builder's wire repair had left one gate copy of lane 2's accumulator
+on a 1.37 mm net with 192 ps of clock slew at the typical corner (DR-49). The
+worst clock pin reads 128 ps there on the layout of signoff-15.
 
 The ECO rounds after the detailed route hold the clock buffers and keep the
 masters of registers, gates and test muxes, so that they change no clock
-net's pins. Without more, their detailed routes route again a few clock nets
-beside the markers that they repair (14 of 6,371 in signoff-12, DR-48).
-``make clock-wire-check`` compares every clock net of the final database
-with the detailed route. The ECO's detailed routes therefore hold the clock
-wires, with the router's patches, as fixed shapes (setting
-eco_hold_clock_wires), and each round first moves the cells that it changed
-off the clock wires' Metal1 and Metal2 shapes, by at most 20 µm. The build
-of commit 102e37f changed no clock net with it, but its copy of the wires
-lacked the patches, and 22 spacing errors and shorts between clock and
-signal wires failed routing, DRC and LVS (signoff-13); commit a2c845d holds
-the patches too; a trial of its rounds on that build's route database
-routed clean (eco-07), and it has not yet been built in full.
+net's pins. Their detailed routes hold the clock wires, with the router's
+patches, as fixed shapes (setting eco_hold_clock_wires), and each round
+first moves the cells that it changed off the clock wires' Metal1 and
+Metal2 shapes, by at most 20 µm, because a route that repairs a marker
+otherwise routes again the clock nets beside it (DR-48). ``make
+clock-wire-check`` compares every clock net of the final database with the
+detailed route, and on signoff-15 finds none of the 6,491 changed.
 
 The lnk_clk tree serves only the link input registers and the FIFO write side
 in the north-west. ring_clk and res_clk_div have small trees near ring_regs and
@@ -1069,11 +1063,10 @@ full rate with full-scale pseudo-random samples and a table that keeps every
 lane in window every cycle, so every bank reads and writes in every cycle that
 the lanes run. The hot spots are the bin banks and the window file.
 
-On the layout of release 1.1 (signoff-12) the virus window draws 173.9 mW at
-the typical corner, and the static drop is 7.20 mV (0.60%) on VDD and 7.29
-mV (0.61%) on VSS, fed from the six VDD and six VSS core pads; at 1.25 times
-that power it is 0.75% and 0.76% (``make ir-report``). The figures of
-release 1.0 (signoff-08) were the same to the stated digits.
+On the layout of signoff-15 the virus window draws 174.8 mW at the typical
+corner, and the static drop is 7.15 mV (0.60%) on VDD and 7.46 mV (0.62%)
+on VSS, fed from the six VDD and six VSS core pads; at 1.25 times that power
+it is 0.75% and 0.78% (``make ir-report``).
 
 12. Test
 ========
@@ -1236,7 +1229,7 @@ core supply pads.
 The sign-off run leaves out the kit's extra DRC rules, as a release of over
 10,000 cells does. They are run once on the release GDS by ``make drc-extra``
 from signoff/tfm_chip_extra.toml, which includes the same base file and
-writes to build/signoff/drc_extra. On the GDS of release 1.1 they passed
-in 78 minutes at 3 threads, with 814 markers inside the kit's pad cells,
+writes to build/signoff/drc_extra. On the GDS of signoff-15 they passed
+in 83 minutes at 3 threads, with 814 markers inside the kit's pad cells,
 where a bond pad meets its I/O cell, which the command does not count
-(drc-extra-03).
+(drc-extra-04).

@@ -61,6 +61,10 @@ drc-extra-03  7353031   DRC, extra rules    n/a        n/a       n/a            
 cts-07        102e37f   clock tree, trial   n/a        n/a       n/a             n/a       n/a    n/a
 eco-07        102e37f   routed ECO, trials  -0.162     -0.279    +0.018 (fast)   0         0      n/a
 signoff-13    102e37f   sign-off            +0.37334   0         +0.050012       0         22     4,326,661
+mutants-03    47d4618   bench, mutants      n/a        n/a       n/a             n/a       n/a    n/a
+signoff-14    021addd   sign-off            +0.43373   0         +0.023342       0         0      4,325,602
+signoff-15    dd5b16b   sign-off, ECO       +0.45428   0         +0.023342       0         0      4,325,602
+drc-extra-04  dd5b16b   DRC, extra rules    n/a        n/a       n/a             n/a       0      n/a
 ============  ========  ==================  =========  ========  ==============  ========  =====  ===============
 
 From grt-02 on, timing is read with one corner loaded a session, on the
@@ -91,11 +95,15 @@ column is open: the run had not finished, and its nine finished parts had
 no marker. eco-06's rows are single ECO stages on databases of signoff-11
 and signoff-12 with the clock wires held; its WNS is the eco_setup trial's
 at the slow corner on the flow's extraction. signoff-12 is the build of
-release 1.1 and release-02 the release run on it.
+release 1.1 and release-02 the release run on it. signoff-14 is a clean
+build of 021addd that failed only the electrical group (two tie-driven
+macro pins). signoff-15 ran on copies of signoff-14's databases up to
+eco_hold2 with the eco_ties stage of 8f8d079 added, so it is not a clean
+build of one commit; it is the current layout.
 
 synth-01 and place-01 ran on the working tree just before
 commit bd1d9cb, whose RTL differs from it only in the pads' supply pins and
 the fit start. Each run has its record beside this file. ``tfm_chip_placed.png`` is the
 placed design of place-01, ``tfm_chip_routed.png`` the routed design of
-signoff-12 (release 1.1), and ``tfm_chip_ir_VDD.png`` and ``tfm_chip_ir_VSS.png`` the static
-drop maps of signoff-12 (0 mV blue to the worst drop red).
+signoff-15, and ``tfm_chip_ir_VDD.png`` and ``tfm_chip_ir_VSS.png`` the static
+drop maps of signoff-15 (0 mV blue to the worst drop red).
