@@ -1173,7 +1173,9 @@ Run                          Content
 ``+test=tile``               random tile with empty and single-bin pixels, and delays up to
                              4,095
 ``+test=frames``             malformed frames, gaps in frames, table frame while the lanes
-                             are busy, held and discarded tile ends
+                             are busy, held and discarded tile ends, and a type-1 header of
+                             count 0 and a table header that each end a tile right behind
+                             an A-scan still in the lanes
 ``+test=spacing``            A-scan spacing at 66, 65, 63 and 34 cycles, A-scans during the
                              fit and the initial clear
 ``+test=ppm``                whole tile with lnk_clk 1,000 ppm faster than clk, in which two

@@ -31,6 +31,7 @@ module tfm_tb;
     localparam int FIFO_OVERFLOW    = 5;
     localparam int BUFFER_DROP      = 6;
     localparam int COUNT_ERROR      = 7;
+    localparam int MISSING_TILE_END = 8;
     localparam int TILE_ABANDONED   = 9;
     localparam int HEADER_CUT       = 10;
     localparam int BAD_FRAME        = 11;
@@ -399,7 +400,8 @@ module tfm_tb;
             if (errors != 0)
                 fail($sformatf("result tile %0d differs from the model in %0d pixels",
                                tiles_received, errors));
-            $display("tile %0d matches the model (%0.1f ns)", tiles_received, $realtime);
+            else
+                $display("tile %0d matches the model (%0.1f ns)", tiles_received, $realtime);
         end
         expected_get++;
         tiles_received++;
@@ -1141,6 +1143,30 @@ module tfm_tb;
         wait_all_tiles(14000);
         check_status("frames: tile end while one is held",
                      (16'h1 << ASCAN_BUSY_DROP) | (16'h1 << TILE_END_OVERRUN), 1'b1);
+
+        // A type-1 header of count 0 and a table header each end the tile
+        // right behind the last sample of an A-scan whose first groups have
+        // not reached A2. Neither has a last update to wait for, so the fit
+        // must wait for idle lanes and take that A-scan whole.
+        link_idle(300);
+        for (int f = 0; f < 3; f++)
+            send_random_ascan(TYPE_ASCAN, 0, 3, 16, WINDOW_DEPTH, 66);
+        send_ascan(TYPE_LAST, 3, 0, 0, 0, 0, 0);
+        link_idle(1);
+        expect_tile_now();
+        wait_all_tiles(8000);
+        check_status("frames: tile end with count 0 behind a busy A-scan", 16'h1 << COUNT_ERROR, 1'b1);
+
+        link_idle(300);
+        for (int f = 0; f < 3; f++)
+            send_random_ascan(TYPE_ASCAN, 0, 3, 16, WINDOW_DEPTH, 66);
+        fill_random_entries(40, 85);
+        send_table(1, PIXELS, PIXELS);
+        link_idle(1);
+        expect_tile_now();
+        wait_all_tiles(8000);
+        check_status("frames: table header behind a busy A-scan",
+                     (16'h1 << TABLE_DROP) | (16'h1 << MISSING_TILE_END), 1'b1);
 
         // the next tile starts from clear bins
         link_idle(300);
