@@ -1180,8 +1180,9 @@ Run                          Content
                              fit and the initial clear
 ``+test=ppm``                whole tile with lnk_clk 1,000 ppm faster than clk, in which two
                              pixels reach a coherent sum of -2^21
-``+test=bist``               BIST idle, in mid-traffic, during a fit, and requested during
-                             core_reset
+``+test=bist``               BIST idle, in mid-traffic, during a fit, one and four link
+                             cycles after the last sample of a type-1 A-scan whose groups
+                             are still in the lanes, and requested during core_reset
 ``+test=bist_reset``         rst_n about 3,000 cycles into March C-, then a new table and a
                              tile, and rst_n at each clk edge around both BIST_EN edges
 ``+test=ring``               readback, status and status_clear, FIFO overflow with

@@ -1459,10 +1459,38 @@ module tfm_tb;
         link_idle(300);
     endtask
 
+    // BIST requested `offset` link cycles after the link edge that takes the
+    // last sample of a type-1 A-scan, whose groups are then still in the
+    // lanes. The held tile end gives an all-zero tile after the run.
+    task automatic bist_behind_ascan(input int offset);
+        realtime request;
+        string   label;
+        label   = $sformatf("bist: request at offset %0d behind an A-scan", offset);
+        request = ring_write_load_edge();
+        fork
+            ring_write(cfg_now | CFG_BIST_START);
+            begin
+                link_wait_until(request - (offset + 65 + 100) * lnk_period);
+                send_random_ascan(TYPE_ASCAN, 0, 3, 16, WINDOW_DEPTH, 100);
+                fill_samples(WINDOW_DEPTH);
+                link_wait_until(request - (offset + 65) * lnk_period);
+                send_ascan(TYPE_LAST, 0, 1, 0, WINDOW_DEPTH, WINDOW_DEPTH, 0);
+                link_idle(1);
+            end
+        join
+        model_clear_bins();
+        expect_zero_tile();
+        wait_bist(label, 40);
+        check_status(label, 16'h1 << TILE_ABANDONED, 1'b1);
+        ring_write(cfg_now & ~CFG_BIST_START);
+        reload_table();
+        wait_all_tiles(8000);
+    endtask
+
     task automatic test_bist();
         realtime     request;
         logic [63:0] capture;
-        deadline = 1.2e6;
+        deadline = 1.5e6;
         power_up();
         fork
             begin
@@ -1520,6 +1548,15 @@ module tfm_tb;
         check_status("bist: during a fit", 16'h0, 1'b0);
         ring_write(cfg_now & ~CFG_BIST_START);
         reload_table();
+        send_random_tile(3, 0, 3, 3, 2);
+        wait_all_tiles(8000);
+
+        // BIST right behind an A-scan still in the lanes. With the bench's
+        // clock phases, offsets 1 to 4 bring the request to mbist after the
+        // last sample and before group 0 reaches A2, and the first and last
+        // of them are run. At offset 0 the request cuts the frame.
+        bist_behind_ascan(1);
+        bist_behind_ascan(4);
         send_random_tile(3, 0, 3, 3, 2);
         wait_all_tiles(8000);
 
