@@ -1197,7 +1197,7 @@ Run                          Content
 ===========================  ==================================================================
 
 In the sign-off bench check on the RTL (``signoff run --only bench``) the
-twelve runs pass in 21.5 s of simulation (run mutants-04). The results of the
+twelve runs pass in 28.8 s of simulation (run mutants-05). The results of the
 sign-off mutation and coverage checks on the same bench are given below.
 
 ==================================  ====================  ========
@@ -1209,7 +1209,7 @@ Line coverage                       98.4%                 90%
 Branch coverage                     98.3%                 90%
 ==================================  ====================  ========
 
-The mutant and coverage figures are those of run mutants-04.
+The mutant and coverage figures are those of run mutants-05.
 
 13.2 Sign-off
 -------------

@@ -66,6 +66,7 @@ signoff-14    021addd   sign-off            +0.43373   0         +0.023342      
 signoff-15    dd5b16b   sign-off, ECO       +0.45428   0         +0.023342       0         0      4,325,602
 drc-extra-04  dd5b16b   DRC, extra rules    n/a        n/a       n/a             n/a       0      n/a
 mutants-04    1a73e15   bench, mutants      n/a        n/a       n/a             n/a       n/a    n/a
+mutants-05    b7ac7e7   bench, mutants      n/a        n/a       n/a             n/a       n/a    n/a
 ============  ========  ==================  =========  ========  ==============  ========  =====  ===============
 
 From grt-02 on, timing is read with one corner loaded a session, on the

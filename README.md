@@ -76,7 +76,7 @@ another run.
 | LVS | clean | clean (378,827 instances, 55,458 nets, 50 ports) | signoff-15 |
 | Scan | 8 chains on lnk_data[7:0] and res_data[7:0] | 978 to 979 flops a chain, 7,829 flops; shift simulation passes on the final netlist | signoff-15 |
 | BIST | all 12 macros | passes on the final netlist (make bist-sim) | signoff-15 |
-| Bench | coverage 90%, mutants 85% and 70% | twelve runs; 98.4% lines, 98.3% branches; mutants 93.3% and 85.0% | mutants-04, signoff-15 |
+| Bench | coverage 90%, mutants 85% and 70% | twelve runs; 98.4% lines, 98.3% branches; mutants 93.3% and 85.0% | mutants-05, signoff-15 |
 | Logic checks | equivalence, RTL match, structure, crossings, gate simulation | pass on the final netlist | signoff-15 |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide running 50 um | passes in straps and rings (make tm2-check) | signoff-15 |
 
