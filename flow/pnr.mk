@@ -35,7 +35,8 @@ $(BUILD)/gpl.odb: $(BUILD)/floorplan.odb $(PNR_SETUP) $(PNR_SDC) flow/lib/place_
 $(BUILD)/dft.odb: $(BUILD)/gpl.odb $(PNR_SETUP) constraints/shift.sdc flow/lib/scan_stitch.tcl
 	$(call pnr_stage,flow/lib/scan_stitch.tcl,dft,INPUT_DB=$<)
 
-$(BUILD)/place.odb: $(BUILD)/dft.odb $(PNR_SETUP) $(PNR_SDC) flow/lib/place_detail.tcl
+$(BUILD)/place.odb: $(BUILD)/dft.odb $(PNR_SETUP) $(PNR_SDC) flow/lib/place_detail.tcl \
+		flow/lib/diodes.tcl
 	$(call pnr_stage,flow/lib/place_detail.tcl,place,INPUT_DB=$<)
 
 # Slow corner timing of the placed design in every mode

@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 
 ROUTE_SETUP := $(PNR_SETUP) flow/lib/scenes.tcl constraints/func.sdc \
-               constraints/bist.sdc constraints/shift.sdc constraints/mission.tcl
+               constraints/bist.sdc constraints/shift.sdc constraints/mission.tcl \
+               flow/lib/diodes.tcl
 VIEWS       := $(BUILD)/views
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout

@@ -11,13 +11,14 @@ CHECK_TCL      = openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
 BIST_STUCK    ?= g_lane[2].u_bank.u_sram_q
 
 # Checks of make signoff, in their order after the command's run
-SIGNOFF_STEPS := signoff-run ir-map ir-report bist-sim xcheck clock-check clock-wire-check bist-enable-check tm2-check top-layer-check size-check scan-sim
+SIGNOFF_STEPS := signoff-run ir-map ir-report bist-sim xcheck clock-check clock-wire-check bist-enable-check diode-check antenna-strict tm2-check top-layer-check size-check scan-sim
 SIGNOFF_DRY   := $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 export CHECKS_DIR
 
 .PHONY: signoff signoff-run bist-sim bist-sim-fault xcheck xcheck-drop \
         clock-check clock-check-slew bist-enable-check bist-enable-check-bad \
+        diode-check diode-check-drop antenna-strict antenna-strict-bad \
         tm2-check tm2-check-drawn top-layer-check \
         top-layer-check-bad size-check size-check-bad overflow-check overflow-check-bad
 
@@ -110,6 +111,44 @@ bist-enable-check:
 
 bist-enable-check-bad:
 	$(if $(BIST_DB),BIST_DB=$(BIST_DB)) BIST_FAULT=late $(CHECK_TCL) scripts/bist_enable_check.tcl; test $$? -eq 1
+
+# ----------------------------------------------------------------------------
+# Antenna diodes at the SRAMs
+# ----------------------------------------------------------------------------
+
+diode-check:
+	$(if $(DIODE_DB),DIODE_DB=$(DIODE_DB)) $(CHECK_TCL) scripts/diode_check.tcl
+
+diode-check-drop:
+	$(if $(DIODE_DB),DIODE_DB=$(DIODE_DB)) DIODE_FAULT=drop $(CHECK_TCL) scripts/diode_check.tcl; test $$? -eq 1
+
+# ----------------------------------------------------------------------------
+# Antenna ratios with the SRAMs' own wires and gates
+# ----------------------------------------------------------------------------
+
+# The kit's deck with each diode or driver counted from the layer that joins
+# it to the gate. check_antennas cannot see the gates and wires inside the
+# SRAMs, and the kit's deck takes a driver joined only on a higher metal as
+# protection on the lower ones. The deck runs for over half an hour on the
+# chip. In this copy a ratio up to 220 may stand against the rule's 200
+# (sign-off tool's notes on closing, ihp-sg13g2), so those are listed and
+# only higher ones fail.
+ANTENNA_OUT     ?= $(CHECKS_DIR)/antenna
+ANTENNA_THREADS ?= 8
+ANTENNA_ACCEPT  ?= 220
+ANTENNA_CASES    = $(ANTENNA_OUT)/cases
+ANTENNA_RUN      = THREADS=$(ANTENNA_THREADS) ANTENNA_ACCEPT=$(ANTENNA_ACCEPT) bash scripts/antenna_strict.sh
+
+antenna-strict:
+	$(ANTENNA_RUN) $(BUILD)/final.gds $(BLOCK) $(ANTENNA_OUT) $(BUILD)/final.odb
+
+# A gate with a long Metal2 wire must fail bare and with its diode joined
+# on Metal3 only, and pass with the diode joined on Metal2.
+antenna-strict-bad:
+	$(CHECK_PYTHON) tests/cases/antenna_layout.py $(ANTENNA_CASES)
+	$(ANTENNA_RUN) $(ANTENNA_CASES)/antenna_bare.gds antenna_bare $(ANTENNA_CASES)/bare; test $$? -eq 1
+	$(ANTENNA_RUN) $(ANTENNA_CASES)/antenna_high.gds antenna_high $(ANTENNA_CASES)/high; test $$? -eq 1
+	$(ANTENNA_RUN) $(ANTENNA_CASES)/antenna_low.gds antenna_low $(ANTENNA_CASES)/low
 
 # ----------------------------------------------------------------------------
 # TopMetal2 spacing

@@ -8,6 +8,7 @@
 # are routed again.
 
 source [file dirname [info script]]/scenes.tcl
+source $flow_dir/lib/diodes.tcl
 set stage_start [clock milliseconds]
 set repair $::env(REPAIR)
 set stage  $::env(STAGE)
@@ -232,6 +233,7 @@ if {"hold" in $repair} {
 }
 if {"ties" in $repair} {
   move_ties $tie_reach
+  macro_diodes 1
 }
 foreach inst $held_cells {
   $inst setDoNotTouch 0

@@ -6,6 +6,7 @@ source [file dirname [info script]]/start.tcl
 set stage_start [clock milliseconds]
 
 source $rc_script
+source $flow_dir/lib/diodes.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 read_sdc $sdc_file
 
@@ -18,6 +19,13 @@ stage_time repair_design $stage_start
 estimate_parasitics -placement
 repair_timing -setup
 stage_time repair_timing $stage_start
+
+# Diodes go beside cells at their legal places, and a second pass
+# legalizes the diodes.
+detailed_placement
+macro_diodes 1
+global_connect
+stage_time diodes $stage_start
 
 detailed_placement
 optimize_mirroring

@@ -3,10 +3,19 @@
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/scenes.tcl
+source $flow_dir/lib/diodes.tcl
 set stage_start [clock milliseconds]
 
 load_modes 1
 fitted_rc
+
+# Diodes at the macro clock pins, and at pins whose net the clock trees and
+# their repair changed
+set cells [cell_places]
+macro_diodes 0
+legalize_changed $cells
+global_connect
+check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Global route

@@ -292,6 +292,12 @@ set repair_free_cases    {u_core.u_mbist.active_reg/Q test_mode}
 set antenna_cell         sg13g2_antennanp
 set antenna_iterations   5
 set antenna_margin       10
+
+# Every SRAM input has a diode within diode_pin_reach (um) of its pin, and
+# every gate that an SRAM output drives one within diode_gate_reach. Placed
+# from the detailed placement on, see diodes.tcl.
+set diode_pin_reach      60
+set diode_gate_reach     20
 set route_end_iteration  64
 
 # The ECO's detailed routes may hold the clock wires of the detailed route
