@@ -948,6 +948,36 @@ floorplan script finds the macros by instance name and places them from the
 outline it has just built. ``make check-floorplan`` checks their orientations,
 columns, channels and halos on the placed database.
 
+9.5 Antenna diodes
+------------------
+
+The SRAM abstracts give each pin's gate area but not the wire inside the macro
+that joins it, so check_antennas cannot judge a net into or out of a macro, and
+repair_antennas leaves some of them above the ratio limit of 200 in the GDS.
+Every macro input therefore has an sg13g2_antennanp of its own, and so has every
+gate that a macro output drives. The flow places them as follows.
+
+=====================  ==========================================================
+Stage                  Diodes added
+=====================  ==========================================================
+place                  one per macro input, just outside the halo on the pin's
+                       edge, and one beside each gate on a macro output, after a
+                       first legalization
+grt                    at the macro clock pins, and where the clock trees and
+                       their repair changed a macro net
+eco_ties               where an ECO repair put a new cell between a macro pin and
+                       its diode
+=====================  ==========================================================
+
+``make diode-check`` requires a diode on the net within 60 µm of every macro
+input and within 20 µm of every gate on a macro output in the final database.
+``make antenna-strict`` runs the kit's antenna deck on the final GDS, with the
+macros' own layout, and counts a diode or driver only from the metal layer on
+which it is joined to the gate, since the layers are etched in turn. The kit's
+deck counts a driver that only a higher metal joins for the lower layers too. A
+cumulative metal ratio up to 220 may stand in this count, and a higher one
+fails. The deck takes over half an hour on the chip.
+
 10. Clock distribution
 ======================
 
@@ -1220,7 +1250,8 @@ design's files, corners, modes and exceptions and includes the locked targets
 of signoff/tfm_chip.limits.toml. The project's own scripts measure the targets
 that the command does not: core utilization, clk insertion delay and skew from
 the pad, TopMetal2 spacing, scan shift and BIST on the final netlist, the
-four-state reset check and the cell count.
+four-state reset check, the cell count, and the antenna diodes and ratios at
+the macros (section 9.5).
 
 ``make ir-report`` reads the command's static drop and power results and the
 final database. It gives the worst drop of each rail and of each hot-spot

@@ -67,6 +67,7 @@ signoff-15    dd5b16b   sign-off, ECO       +0.45428   0         +0.023342      
 drc-extra-04  dd5b16b   DRC, extra rules    n/a        n/a       n/a             n/a       0      n/a
 mutants-04    1a73e15   bench, mutants      n/a        n/a       n/a             n/a       n/a    n/a
 mutants-05    b7ac7e7   bench, mutants      n/a        n/a       n/a             n/a       n/a    n/a
+antenna-01    22e495b   detailed route      -0.512     -0.512    -1.954 (fast)   0         1      n/a
 ============  ========  ==================  =========  ========  ==============  ========  =====  ===============
 
 From grt-02 on, timing is read with one corner loaded a session, on the
@@ -102,6 +103,9 @@ build of 021addd that failed only the electrical group (two tie-driven
 macro pins). signoff-15 ran on copies of signoff-14's databases up to
 eco_hold2 with the eco_ties stage of 8f8d079 added, so it is not a clean
 build of one commit; it is the current layout.
+antenna-01 is the detailed route of the first build with the SRAM diodes,
+before its ECO rounds, with the strict antenna check on a GDS streamed from
+it; its hold figure is the fast corner's before hold repair.
 
 synth-01 and place-01 ran on the working tree just before
 commit bd1d9cb, whose RTL differs from it only in the pads' supply pins and

@@ -42,6 +42,15 @@ BIST_EN pins no timing check, so make bist-enable-check times those 20
 pins in place of the command (DR-51). Four RTL assertions are disabled
 while their reset is low (DR-50); the gates are unchanged.
 
+Commit 22e495b adds antenna diodes at every SRAM input and beside every
+gate that an SRAM output drives (specification section 9.5), because the
+SRAM abstracts hide the macros' own wires and gates from check_antennas.
+signoff-15's layout was built before them and is not judged by the strict
+antenna check. The first build of the diode flow had reached its ECO
+rounds at this commit. On its detailed route the strict check (make
+antenna-strict) finds no ratio above 220 and no marker at a macro
+(antenna-01), but it has no final database, GDS or sign-off run yet.
+
 Release 1.1 is the layout of signoff-12 (commit 7353031), with its
 release run (release-02), hand-off views and the kit's extra DRC rules
 (drc-extra-03). It was built with the weaker constraints above, and this
@@ -70,6 +79,7 @@ another run.
 | Clock slew | 150 ps at the typical corner | the command's clocks group passes (33 of 33); make clock-check's worst pin 128 ps | signoff-15 |
 | Electrical | Liberty and SDC slew and load limits | all met (28 of 28 items); signoff-14 missed two tie-driven macro pins, mended by eco_ties | signoff-15 |
 | Routing | Metal2 to Metal5 for signals, no marker, no open or short | 0 router markers, 0 antenna violations, no short; no signal or clock wire above Metal5 (make top-layer-check); 46 signal ports on their TopMetal2 bond pads | signoff-15 |
+| Antennas at the SRAMs | ratio 200 with the macros' own wires and gates | not checked on signoff-15, which has no SRAM diodes; on the detailed route of the diode flow no ratio above 220 and no marker at a macro (6 gates at 200.0 to 200.9); diode-check there 265 misses, which the last ECO round is to mend | antenna-01 |
 | Static drop | 1.55% per rail at the virus power, six VDD and six VSS core pads | 0.60% VDD (7.153 mV), 0.62% VSS (7.460 mV); at 1.25 times the power 0.75% and 0.78% against 1.94% (make ir-report) | signoff-15 |
 | Power | workload virus window | 174.8 mW at the typical corner | signoff-15 |
 | DRC | clean, with density, seal ring and fill | clean, density included (591 rules); the kit's extra rules pass on its GDS too, bond-pad markers inside the kit's pad cells aside (814, not counted by the command) | signoff-15, drc-extra-04 |
@@ -112,7 +122,7 @@ report at 1.25 times the virus power; BIST and scan on the final netlist.
 CI runs the model tests, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow to the stitched placement,
 `signoff run --early` on it, the floorplan check and the bad inputs of the
-top-layer and overflow checks.
+top-layer, overflow and strict antenna checks.
 
 Open:
 
@@ -146,6 +156,13 @@ Open:
   'tool:'. The limit of Metal1 to Metal5 for signals stays, the ports stay
   on their bond pads, and make top-layer-check stands in: no signal or
   clock wire or via above Metal5 in the final DEF (passes on signoff-15).
+- SRAM antenna diodes: the layout of signoff-15 has none, and the strict
+  antenna check has not run on it. The diode flow (22e495b) has no signed
+  off layout yet. Its first build passed make antenna-strict at the
+  detailed route (antenna-01), where make diode-check still failed with
+  265 misses, most of them diodes that the grt stage's legalizations moved
+  60 to 120 um from their pins and 13 pins behind later buffers. Its
+  eco_setup round ended at -0.265 ns of slow setup and took 38 minutes.
 - No `signoff run --release` on this layout yet. A release run must fail
   on the top_layer row while it is open (release-02).
 - flow/trials holds the trial scripts of cts-06 and cts-07, outside the
@@ -166,14 +183,14 @@ built-in SystemVerilog reader synthesizes, and OpenROAD places and routes.
 | `make floorplan` | die, pad ring, macros, scan flops and power grid |
 | `make place-gpl` | global placement |
 | `make place-dft` | scan chains stitched by location |
-| `make place` | timing repair, detailed placement and slow-corner timing |
+| `make place` | timing repair, SRAM antenna diodes, detailed placement and slow-corner timing |
 | `make cts` | clock trees, then repair in every mode |
-| `make grt` | global route, repair and antenna repair |
+| `make grt` | diodes at the SRAM clock pins, global route, repair and antenna repair |
 | `make grt-hold` | setup repair at the slow corner alone, then hold repair at the fast corner alone |
 | `make route` | detailed route with antenna rounds, and extraction |
 | `make eco-setup2` | ECO rounds on the routed database: setup at slow, hold at fast, hold at slow, setup at slow again |
 | `make eco-hold2` | two more ECO rounds: setup at slow, then hold at fast with the pin-level repair |
-| `make eco-ties` | a last ECO round that moves tie cells over 50 um from a load beside it and routes their nets again |
+| `make eco-ties` | a last ECO round that moves tie cells over 50 um from a load beside it, adds SRAM diodes where a repair left a pin without one, and routes their nets again |
 | `make final` | fill cells, final database, DEF, netlist and SPEF (from eco_ties.odb) |
 | `make gds` | stream with seal ring and fill |
 | `make signoff` | GDS, then `signoff run` with every group and the project's own checks, the IR maps and the IR report |
@@ -201,6 +218,8 @@ each has a target that must fail on a bad input:
 | clk insertion and skew over every sink of the tree, clock-pin slew at typical, every corner and mode | `make clock-check` | `make clock-check-slew` |
 | every clock net of the final database as the detailed route left it | `make clock-wire-check` | `make clock-wire-check-bad` |
 | the 20 BIST_EN pins within one clk period of mbist's active register, against their macro's clock, every corner | `make bist-enable-check` | `make bist-enable-check-bad` |
+| a diode within 60 um of every SRAM input and within 20 um of every gate on an SRAM output | `make diode-check` | `make diode-check-drop` |
+| the kit's antenna deck on the final GDS with each diode or driver counted from the layer that joins it, ratios above 220 failing | `make antenna-strict` | `make antenna-strict-bad` |
 | TopMetal2 spacing in straps and rings | `make tm2-check` | `make tm2-check-drawn` |
 | no signal or clock wire or via above Metal5 in the final DEF | `make top-layer-check` | `make top-layer-check-bad` |
 | supplies apart on the top metals, no same-net notch, TopVia2 arrays apart | `make check-floorplan` | `make check-floorplan-grid` |
