@@ -5,8 +5,8 @@
 """Reads the report database of the strict antenna deck and lists every
 marker. Cumulative metal ratios (Ant.b) above the acceptance fail, and
 those from the rule's own value up to it are listed. Any other marker
-fails, as does a report without the deck's categories or a marker whose
-ratio cannot be read.
+fails (exit 1). A report without the deck's categories or a marker whose
+ratio cannot be read stops the check (exit 2).
 
 Usage: antenna_report.py REPORT.lyrdb [--accept 220] [--cells CELLS.txt]
        antenna_report.py REPORT.lyrdb --points
@@ -38,7 +38,7 @@ RULE_VALUE = re.compile(r"= ([0-9]+(?:\.[0-9]+)?)\.?$")
 
 def fail(message):
     print("antenna-strict: FAIL: " + message)
-    sys.exit(1)
+    sys.exit(2)
 
 
 def read_report(path):
@@ -150,7 +150,8 @@ def main():
           "%d other markers" % (len(worst), rule, sum(r > args.accept for _, r in worst.values()),
                                 args.accept, len(others)))
     if failed:
-        fail("%d markers" % failed)
+        print("antenna-strict: FAIL: %d markers" % failed)
+        sys.exit(1)
     print("antenna-strict: PASS")
 
 
