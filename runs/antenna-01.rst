@@ -15,8 +15,13 @@ Build
 
 ``make gds THREADS=8`` from a clean build folder, on the flow files of
 commit 22e495b (synthesis and floorplan began on cd23fbd, whose files for
-those stages are the same), from 20:28 UTC on 2026-12-27. The diodes were
-placed as follows::
+those stages are the same), from 20:28 UTC on 2026-12-27, with one
+difference: the place stage ran with diode_pin_reach at 50 µm, and the
+setting was raised to 60 µm before the clock-tree stage. At the place
+stage the reach decides whether a pin shares a diode already placed on
+its net, so the same stage with 60 µm places 3,082 diodes at macro inputs
+instead of 3,193 (a side run on the same dft.odb). The stages from cts on
+ran with 60 µm. The diodes were placed as follows::
 
     place   diodes: 3193 at macro inputs, 512 at gates driven by macro outputs
     grt     diodes: 184 at macro inputs, 54 at gates driven by macro outputs

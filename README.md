@@ -46,8 +46,9 @@ Commit 22e495b adds antenna diodes at every SRAM input and beside every
 gate that an SRAM output drives (specification section 9.5), because the
 SRAM abstracts hide the macros' own wires and gates from check_antennas.
 signoff-15's layout was built before them and is not judged by the strict
-antenna check. The first build of the diode flow had reached its ECO
-rounds at this commit. On its detailed route the strict check (make
+antenna check. The first build of the diode flow, whose place stage ran
+with a diode reach of 50 um instead of 60 um (antenna-01), had reached its
+ECO rounds at this commit. On its detailed route the strict check (make
 antenna-strict) finds no ratio above 220 and no marker at a macro
 (antenna-01), but it has no final database, GDS or sign-off run yet.
 
