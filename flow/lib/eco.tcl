@@ -210,7 +210,20 @@ if {"setup" in $repair} {
     set_mode $mode
     unset_case_analysis [get_$kind $object]
   }
-  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  # A route restored from the guides can also miss a pin without EST-0026,
+  # and repair_design then stops on the net (RSZ-0074, eco_setup3 of
+  # antenna-01). Such a net is held out as well and the repair run again.
+  set repair_command [list repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin]
+  while {[catch {tee -variable repair_text $repair_command} message]} {
+    if {$message ne "RSZ-0074" || ![regexp {RSZ-0074\][^\n]* and net '([^']+)'} $repair_text -> name]
+        || [set net [$block findNet $name]] eq "NULL" || $net in $incomplete
+        || [llength $incomplete] > 50} {
+      error $message
+    }
+    $net setDoNotTouch 1
+    lappend incomplete $net
+    puts "global-route estimates: $name held out of the repair after RSZ-0074"
+  }
   foreach {mode kind object value} $cases {
     set_mode $mode
     set_case_analysis $value [get_$kind $object]
