@@ -81,6 +81,14 @@ not reached it when this record was written. The strict check above
 passes in spite of the misses. A Metal2 wire 0.2 µm wide and 120 µm long
 adds about 120 to the ratio of a macro input (gate area 0.20 µm²).
 
+A side run from the same dft.odb made every diode FIRM once legalized
+(in the place stage and after the grt stage's diodes), so that later
+legalizations could not move them (with the 60 µm reach in place, so
+3,082 pin diodes there). At the end of its grt stage the check
+still found 201 misses (12 pins without a diode, most others 60 to 80 µm),
+and slow setup read -2.792 ns (TNS -153.4 ns) against -0.116 ns in this
+build, so the change was not taken into the flow.
+
 With DIODE_FAULT=drop the check takes the diodes off A_DIN[16] of lane 0's
 I bank and reports 266 misses, that pin among them with no diode (exit 1).
 ``make antenna-strict-bad`` fails on the bare wire (331.3 on Metal2) and on
