@@ -1,0 +1,109 @@
+signoff-16: first layout with the SRAM antenna diodes
+=====================================================
+
+The build of antenna-01 went on through the ECO rounds, the final stage
+and the GDS. eco_setup3 stopped once in repair_design on RSZ-0074 (net
+net15576, a route restored from the guides that misses one of its eight
+pins); with commit 6313322, which holds such a net out of the repair,
+the stage was run again from eco_setup2 and the rest of ``make gds
+THREADS=8`` went through. The earlier ECO stages were not run again,
+since the change acts only where that error is met. So the layout is not
+a clean build of one commit: the place stage ran with a diode reach of
+50 µm (antenna-01), the ECO stages from eco_setup3 on with the flow of
+6313322, and the earlier stages with that of 22e495b.
+
+The command ran as make signoff's first step (``make signoff-run
+SIGNOFF_ARGS=--record``, commit d142a4a, from 01:47 UTC on 2026-12-28), and
+the project's checks ran beside it as their own make targets at 4
+threads rather than after it, to save time.
+
+ECO rounds
+----------
+
+=============  ====================  ==================  ========
+Stage          Setup, slow (ns)      Hold (ns)           Time (s)
+=============  ====================  ==================  ========
+route          -0.512                -1.954 (fast)       4,779
+eco_setup      -0.265                -0.085 (slow)       2,268
+eco_hold       +1.990 (fast)         -0.007 (fast)       1,108
+eco_hold_slow  -0.265                +0.171 (slow)       563
+eco_setup2     +0.027                +0.171 (slow)       1,102
+eco_setup3     +0.096                +0.171 (slow)       1,255
+eco_hold2      +1.990 (fast)         +0.032 (fast)       544
+eco_ties       +0.092                +0.161 (slow)       1,026
+=============  ====================  ==================  ========
+
+These are the flow's own figures on its nominal extraction, one corner a
+session. eco_ties moved 265 tie cells and added diodes where a repair had
+left a macro pin without one within reach::
+
+    ties: 265 tie cells farther than 50 um from a load moved to their loads
+    diodes: 139 at macro inputs, 23 at gates driven by macro outputs
+    eco: 410 nets routed again, 0 of them for new guides
+    electrical eco_ties slow  slew 14 cap 0
+
+Sign-off
+--------
+
+When this record was written the command had not finished: its drc and
+lvs groups were still running. Of the 26 groups finished, 24 passed, the
+electrical group failed and the routing group was open on its top_layer
+'tool:' row, as in signoff-15 (the stand-in make top-layer-check passes).
+The slack group passed all 63 items, setup and hold at every corner and
+mode, and the antenna group (the command's own) passed. The command's
+timing folder gives +0.092396 ns of setup at slow (func and bist) and
++0.031964 ns of hold at fast (shift).
+
+The electrical group fails on 14 macro pins at the slow corner in every
+mode, the worst tx0's A_BIST_REN at 0.642 ns against 0.595 ns and eight
+A_BM and six A_BIST_DIN pins of rx0 at 0.607 to 0.612 ns. Each net is
+driven by a sg13g2_buf_1 or buf_2 of an earlier repair and carries two or
+three diodes: one from the place stage that now lies 82 to 141 µm from
+its pin, and one or two that the grt stage or eco_ties added later (tx0's
+A_BIST_REN has diodes at 82 and 45 µm, rx0's A_BIST_DIN[29] at 132, 169
+and 82 µm). eco_ties does no repair after it adds diodes, so their wire
+and load stand. The fix is to take the far diode off a net that gets a
+new one and to repair the drivers of the nets that eco_ties changes. The
+final database holds 4,105 macro diodes: 3,705 from the place stage, 238
+from grt and 162 from eco_ties.
+
+Project checks
+--------------
+
+=================  ======  ========
+Check              Result  Time (s)
+=================  ======  ========
+antenna-strict     n/a     running
+diode-check        FAIL    4
+bist-enable-check  PASS    104
+clock-check        FAIL    388
+clock-wire-check   PASS    5
+tm2-check          PASS    8
+top-layer-check    PASS    6
+size-check         PASS    6
+xcheck             PASS    44
+bist-sim           PASS    328
+scan-sim           PASS    239
+=================  ======  ========
+
+make antenna-strict on the final GDS (with seal ring and fill) was still
+running when this record was written: the fill makes the deck several
+times slower than on the GDS of antenna-01, which it passed in 22
+minutes.
+
+diode-check finds a diode on the net of every one of the 3,672 macro
+inputs, but 53 of them lie 60 to 101 µm from the pin, and 20 of the 512
+gates on macro outputs have theirs 20 to 37 µm away (73 misses, against
+265 at the detailed route). Most are at the table macros, whose pins face
+the crowded centre channel.
+
+clock-check fails at the slow corner: clk insertion 3.698 ns at lane 2's
+dout_q[24]_reg (limit 3.5 ns) and skew 0.825 ns (limit 0.6 ns), against
+3.488 and 0.764 ns in signoff-15. Typical (2.516 and 0.569 ns) and fast
+(1.832 and 0.437 ns) pass, as does the clock-pin slew (worst 0.124 ns at
+typical). bist-enable-check: worst +2.155 ns at slow, +5.207 at typical and
++6.905 at fast. size-check: 31,256 logic cells, 48.3% core utilization
+(59,839 cells, 1,181,309 µm², and the macros).
+
+Not run on this build: ``make ir-map``, ``make ir-report``, ``make
+handoff``, ``make drc-extra`` and ``signoff run --release``.

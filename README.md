@@ -12,11 +12,25 @@ and the delay table. The specification is doc/specification.rst, the ports
 and registers are in doc/interface.rst, and doc/integration.rst holds the
 notes for chip integration and the board.
 
-![Routed chip: signoff-15](runs/tfm_chip_routed.png)
+![Routed chip: signoff-16](runs/tfm_chip_routed.png)
 
 ## Layout and sign-off
 
-The current layout is that of signoff-15 (runs/signoff-15.rst). Its build
+The newest layout is that of signoff-16 (runs/signoff-16.rst), the first
+with antenna diodes at the SRAMs. Its build is not a clean build of one
+commit (the record says which stage ran with which flow). Its sign-off
+run had not finished its drc and lvs groups at this commit. Of the 26
+groups finished, the electrical group fails on 14 macro pins at the slow
+corner (worst tx0's A_BIST_REN, 0.642 ns against 0.595 ns), the routing
+group is open on the top_layer 'tool:' row, and the others pass, setup
+and hold at every corner and mode among them. Of the own checks
+make diode-check (73 pins with their diode beyond reach) and make
+clock-check (clk at slow: insertion 3.698 ns, skew 0.825 ns) fail, and
+make antenna-strict on its final GDS had not finished.
+
+The targets table below holds the figures of signoff-15
+(runs/signoff-15.rst), the newest layout whose verdict was SIGNOFF OPEN.
+It has no SRAM diodes. Its build
 is signoff-14's, one uninterrupted `make signoff` of a clean clone of
 commit 021addd (runs/signoff-14.rst), taken on from its last ECO round by
 the ECO stage eco_ties of commit 8f8d079, and `make signoff` of commit
@@ -45,12 +59,8 @@ while their reset is low (DR-50); the gates are unchanged.
 Commit 22e495b adds antenna diodes at every SRAM input and beside every
 gate that an SRAM output drives (specification section 9.5), because the
 SRAM abstracts hide the macros' own wires and gates from check_antennas.
-signoff-15's layout was built before them and is not judged by the strict
-antenna check. The first build of the diode flow, whose place stage ran
-with a diode reach of 50 um instead of 60 um (antenna-01), had reached its
-ECO rounds at this commit. On its detailed route the strict check (make
-antenna-strict) finds no ratio above 220 and no marker at a macro
-(antenna-01), but it has no final database, GDS or sign-off run yet.
+signoff-15's layout was built before them and has not been run through
+the strict antenna check (make antenna-strict).
 
 Release 1.1 is the layout of signoff-12 (commit 7353031), with its
 release run (release-02), hand-off views and the kit's extra DRC rules
@@ -80,7 +90,7 @@ another run.
 | Clock slew | 150 ps at the typical corner | the command's clocks group passes (33 of 33); make clock-check's worst pin 128 ps | signoff-15 |
 | Electrical | Liberty and SDC slew and load limits | all met (28 of 28 items); signoff-14 missed two tie-driven macro pins, mended by eco_ties | signoff-15 |
 | Routing | Metal2 to Metal5 for signals, no marker, no open or short | 0 router markers, 0 antenna violations, no short; no signal or clock wire above Metal5 (make top-layer-check); 46 signal ports on their TopMetal2 bond pads | signoff-15 |
-| Antennas at the SRAMs | ratio 200 with the macros' own wires and gates | not checked on signoff-15, which has no SRAM diodes; on the detailed route of the diode flow no ratio above 220 and no marker at a macro (6 gates at 200.0 to 200.9); diode-check there 265 misses, which the last ECO round is to mend | antenna-01 |
+| Antennas at the SRAMs | ratio 200 with the macros' own wires and gates | not checked on signoff-15, which has no SRAM diodes; on the detailed route of the diode flow no ratio above 220 and no marker at a macro (6 gates at 200.0 to 200.9); on signoff-16's final GDS not finished; make diode-check 73 misses on signoff-16 | antenna-01, signoff-16 |
 | Static drop | 1.55% per rail at the virus power, six VDD and six VSS core pads | 0.60% VDD (7.153 mV), 0.62% VSS (7.460 mV); at 1.25 times the power 0.75% and 0.78% against 1.94% (make ir-report) | signoff-15 |
 | Power | workload virus window | 174.8 mW at the typical corner | signoff-15 |
 | DRC | clean, with density, seal ring and fill | clean, density included (591 rules); the kit's extra rules pass on its GDS too, bond-pad markers inside the kit's pad cells aside (814, not counted by the command) | signoff-15, drc-extra-04 |
@@ -158,12 +168,21 @@ Open:
   on their bond pads, and make top-layer-check stands in: no signal or
   clock wire or via above Metal5 in the final DEF (passes on signoff-15).
 - SRAM antenna diodes: the layout of signoff-15 has none, and the strict
-  antenna check has not run on it. The diode flow (22e495b) has no signed
-  off layout yet. Its first build passed make antenna-strict at the
-  detailed route (antenna-01), where make diode-check still failed with
-  265 misses, most of them diodes that the grt stage's legalizations moved
-  60 to 120 um from their pins and 13 pins behind later buffers. Its
-  eco_setup round ended at -0.265 ns of slow setup and took 38 minutes.
+  antenna check has not run on it. signoff-16, the first layout with them,
+  fails the command's electrical group on 14 macro pins at slow (0.607 to
+  0.642 ns against 0.595 ns). Their nets, driven by buf_1 or buf_2, carry
+  a diode that the grt stage's legalizations moved 82 to 169 um from the
+  pin and one or two that later stages added; eco_ties adds diodes but
+  repairs nothing after them. The fix is to drop the far diode of a net
+  that gets a new one and to repair the drivers of the nets that eco_ties
+  changes. make diode-check fails on signoff-16 with 53 macro inputs whose
+  diode is 60 to 101 um away and 20 gates at 20 to 37 um, mostly at the
+  table macros in the crowded centre channel. make antenna-strict passed
+  on the detailed route (antenna-01); on the final GDS it had not finished
+  at this commit. Holding the diodes FIRM was tried and not taken
+  (antenna-01).
+- signoff-16's clk tree at slow: insertion 3.698 ns (limit 3.5 ns) and
+  skew 0.825 ns (limit 0.6 ns), worse than signoff-15.
 - No `signoff run --release` on this layout yet. A release run must fail
   on the top_layer row while it is open (release-02).
 - flow/trials holds the trial scripts of cts-06 and cts-07, outside the
