@@ -68,7 +68,7 @@ drc-extra-04  dd5b16b   DRC, extra rules    n/a        n/a       n/a            
 mutants-04    1a73e15   bench, mutants      n/a        n/a       n/a             n/a       n/a    n/a
 mutants-05    b7ac7e7   bench, mutants      n/a        n/a       n/a             n/a       n/a    n/a
 antenna-01    22e495b   detailed route      -0.512     -0.512    -1.954 (fast)   0         1      n/a
-signoff-16    d142a4a   sign-off, ECO       +0.092396  0         +0.031964       0         open   4,350,432
+signoff-16    d142a4a   sign-off, ECO       +0.092396  0         +0.031964       0         0      4,350,432
 ============  ========  ==================  =========  ========  ==============  ========  =====  ===============
 
 From grt-02 on, timing is read with one corner loaded a session, on the
@@ -107,13 +107,12 @@ build of one commit; it is the current layout.
 antenna-01 is the detailed route of the first build with the SRAM diodes,
 before its ECO rounds, with the strict antenna check on a GDS streamed from
 it; its hold figure is the fast corner's before hold repair. signoff-16 is
-that build taken on to the GDS; its DRC column is open because the
-command's drc and lvs groups had not finished when the record was
-written, and its timing is read from the command's timing folder.
+that build taken on to the GDS and signed off (SIGNOFF FAIL on the
+electrical group).
 
 synth-01 and place-01 ran on the working tree just before
 commit bd1d9cb, whose RTL differs from it only in the pads' supply pins and
 the fit start. Each run has its record beside this file. ``tfm_chip_placed.png`` is the
 placed design of place-01, ``tfm_chip_routed.png`` the routed design of
 signoff-16, and ``tfm_chip_ir_VDD.png`` and ``tfm_chip_ir_VSS.png`` the static
-drop maps of signoff-15 (0 mV blue to the worst drop red).
+drop maps of signoff-16 (0 mV blue to the worst drop red).

@@ -45,14 +45,27 @@ left a macro pin without one within reach::
 Sign-off
 --------
 
-When this record was written the command had not finished: its drc and
-lvs groups were still running. Of the 26 groups finished, 24 passed, the
-electrical group failed and the routing group was open on its top_layer
-'tool:' row, as in signoff-15 (the stand-in make top-layer-check passes).
-The slack group passed all 63 items, setup and hold at every corner and
-mode, and the antenna group (the command's own) passed. The command's
-timing folder gives +0.092396 ns of setup at slow (func and bist) and
-+0.031964 ns of hold at fast (shift).
+The command's verdict, after 4,225 s::
+
+    SIGNOFF FAIL tfm_chip (not signed off): 27 passed; failed: electrical;
+    open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+The routing group is open on its top_layer 'tool:' row, as in signoff-15
+(the stand-in make top-layer-check passes). The slack group passes all 63
+items, and the command's own antenna group, DRC with density and LVS pass.
+
+======================================  ===================  ===================
+Figure                                  signoff-15           signoff-16
+======================================  ===================  ===================
+Setup, slow (ns)                        +0.45428             +0.092396
+Hold, worst (ns)                        +0.023342 (fast)     +0.031964 (fast)
+Electrical (slew, load, fanout)         28 of 28 items       25 of 28 items
+Clocks group                            33 of 33             33 of 33
+Routing, DRC, LVS                       clean                clean
+Static drop, worst rail                 0.62%                0.6445% (7.734 mV)
+Power (mW, typical, workload)           174.8                174.8
+Wire length (mm)                        5,100                5,116
+======================================  ===================  ===================
 
 The electrical group fails on 14 macro pins at the slow corner in every
 mode, the worst tx0's A_BIST_REN at 0.642 ns against 0.595 ns and eight
@@ -73,7 +86,7 @@ Project checks
 =================  ======  ========
 Check              Result  Time (s)
 =================  ======  ========
-antenna-strict     n/a     running
+antenna-strict     PASS    ~4,260
 diode-check        FAIL    4
 bist-enable-check  PASS    104
 clock-check        FAIL    388
@@ -86,10 +99,15 @@ bist-sim           PASS    328
 scan-sim           PASS    239
 =================  ======  ========
 
-make antenna-strict on the final GDS (with seal ring and fill) was still
-running when this record was written: the fill makes the deck several
-times slower than on the GDS of antenna-01, which it passed in 22
-minutes.
+make antenna-strict on the final GDS, with seal ring and fill, at 4
+threads (the fill made it three times slower than on antenna-01's GDS)::
+
+    listed  1826.245 1446.615  Metal4  200.3  scan_lockup_2
+    listed  2442.405 2403.060  Metal4  200.0  u_core.g_lane[3].u_lane.u_hit_clock_gate.u_cell_copy_5
+    antenna-strict: 4 gates with a metal ratio of 200 or more, 0 above 220, 0 other markers
+    antenna-strict: PASS
+
+No marker lies in a macro or on a macro net.
 
 diode-check finds a diode on the net of every one of the 3,672 macro
 inputs, but 53 of them lie 60 to 101 µm from the pin, and 20 of the 512
@@ -105,5 +123,6 @@ typical). bist-enable-check: worst +2.155 ns at slow, +5.207 at typical and
 +6.905 at fast. size-check: 31,256 logic cells, 48.3% core utilization
 (59,839 cells, 1,181,309 µm², and the macros).
 
-Not run on this build: ``make ir-map``, ``make ir-report``, ``make
-handoff``, ``make drc-extra`` and ``signoff run --release``.
+``make ir-map`` ran after the command and renewed the IR maps. Not run on
+this build: ``make handoff``, ``make drc-extra`` and ``signoff run
+--release``.

@@ -18,15 +18,15 @@ notes for chip integration and the board.
 
 The newest layout is that of signoff-16 (runs/signoff-16.rst), the first
 with antenna diodes at the SRAMs. Its build is not a clean build of one
-commit (the record says which stage ran with which flow). Its sign-off
-run had not finished its drc and lvs groups at this commit. Of the 26
-groups finished, the electrical group fails on 14 macro pins at the slow
-corner (worst tx0's A_BIST_REN, 0.642 ns against 0.595 ns), the routing
-group is open on the top_layer 'tool:' row, and the others pass, setup
-and hold at every corner and mode among them. Of the own checks
-make diode-check (73 pins with their diode beyond reach) and make
-clock-check (clk at slow: insertion 3.698 ns, skew 0.825 ns) fail, and
-make antenna-strict on its final GDS had not finished.
+commit (the record says which stage ran with which flow). The command's
+verdict is SIGNOFF FAIL: 27 groups pass, the electrical group fails on 14
+macro pins at the slow corner (worst tx0's A_BIST_REN, 0.642 ns against
+0.595 ns), and the routing group is open on the top_layer 'tool:' row.
+Setup (+0.092396 ns), hold (+0.031964 ns), DRC, LVS, the command's antenna
+group and the static drop (0.6445%) pass. make antenna-strict passes on
+its final GDS: no ratio above 220 and no marker at a macro. Of the own
+checks make diode-check (73 pins with their diode beyond reach) and make
+clock-check (clk at slow: insertion 3.698 ns, skew 0.825 ns) fail.
 
 The targets table below holds the figures of signoff-15
 (runs/signoff-15.rst), the newest layout whose verdict was SIGNOFF OPEN.
@@ -90,7 +90,7 @@ another run.
 | Clock slew | 150 ps at the typical corner | the command's clocks group passes (33 of 33); make clock-check's worst pin 128 ps | signoff-15 |
 | Electrical | Liberty and SDC slew and load limits | all met (28 of 28 items); signoff-14 missed two tie-driven macro pins, mended by eco_ties | signoff-15 |
 | Routing | Metal2 to Metal5 for signals, no marker, no open or short | 0 router markers, 0 antenna violations, no short; no signal or clock wire above Metal5 (make top-layer-check); 46 signal ports on their TopMetal2 bond pads | signoff-15 |
-| Antennas at the SRAMs | ratio 200 with the macros' own wires and gates | not checked on signoff-15, which has no SRAM diodes; on the detailed route of the diode flow no ratio above 220 and no marker at a macro (6 gates at 200.0 to 200.9); on signoff-16's final GDS not finished; make diode-check 73 misses on signoff-16 | antenna-01, signoff-16 |
+| Antennas at the SRAMs | ratio 200 with the macros' own wires and gates | not checked on signoff-15, which has no SRAM diodes; on the detailed route of the diode flow no ratio above 220 and no marker at a macro (6 gates at 200.0 to 200.9); on signoff-16's final GDS no ratio above 220 and no marker at a macro (4 gates at 200.0 to 200.3, make antenna-strict); make diode-check 73 misses on signoff-16 | antenna-01, signoff-16 |
 | Static drop | 1.55% per rail at the virus power, six VDD and six VSS core pads | 0.60% VDD (7.153 mV), 0.62% VSS (7.460 mV); at 1.25 times the power 0.75% and 0.78% against 1.94% (make ir-report) | signoff-15 |
 | Power | workload virus window | 174.8 mW at the typical corner | signoff-15 |
 | DRC | clean, with density, seal ring and fill | clean, density included (591 rules); the kit's extra rules pass on its GDS too, bond-pad markers inside the kit's pad cells aside (814, not counted by the command) | signoff-15, drc-extra-04 |
@@ -101,8 +101,8 @@ another run.
 | Logic checks | equivalence, RTL match, structure, crossings, gate simulation | pass on the final netlist | signoff-15 |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide running 50 um | passes in straps and rings (make tm2-check) | signoff-15 |
 
-The IR maps are runs/tfm_chip_ir_VDD.png and runs/tfm_chip_ir_VSS.png of
-signoff-15.
+The IR maps runs/tfm_chip_ir_VDD.png and runs/tfm_chip_ir_VSS.png are
+those of signoff-16 (0.6445% at worst, make ir-map).
 
 ## Hand-off
 
@@ -177,10 +177,10 @@ Open:
   that gets a new one and to repair the drivers of the nets that eco_ties
   changes. make diode-check fails on signoff-16 with 53 macro inputs whose
   diode is 60 to 101 um away and 20 gates at 20 to 37 um, mostly at the
-  table macros in the crowded centre channel. make antenna-strict passed
-  on the detailed route (antenna-01); on the final GDS it had not finished
-  at this commit. Holding the diodes FIRM was tried and not taken
-  (antenna-01).
+  table macros in the crowded centre channel. make antenna-strict passes
+  on signoff-16's final GDS. Holding the diodes FIRM was tried and not
+  taken (antenna-01). signoff-16 has had no make handoff, drc-extra or
+  release run.
 - signoff-16's clk tree at slow: insertion 3.698 ns (limit 3.5 ns) and
   skew 0.825 ns (limit 0.6 ns), worse than signoff-15.
 - No `signoff run --release` on this layout yet. A release run must fail
