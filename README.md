@@ -18,7 +18,8 @@ notes for chip integration and the board.
 
 The newest layout is that of signoff-16 (runs/signoff-16.rst), the first
 with antenna diodes at the SRAMs. Its build is not a clean build of one
-commit (the record says which stage ran with which flow). The command's
+commit (the record says which stage ran with which flow), and its
+sign-off run and own checks ran at commit d142a4a. The command's
 verdict is SIGNOFF FAIL: 27 groups pass, the electrical group fails on 14
 macro pins at the slow corner (worst tx0's A_BIST_REN, 0.642 ns against
 0.595 ns), and the routing group is open on the top_layer 'tool:' row.
