@@ -123,6 +123,9 @@ typical). bist-enable-check: worst +2.155 ns at slow, +5.207 at typical and
 +6.905 at fast. size-check: 31,256 logic cells, 48.3% core utilization
 (59,839 cells, 1,181,309 µm², and the macros).
 
-``make ir-map`` ran after the command and renewed the IR maps. Not run on
-this build: ``make handoff``, ``make drc-extra`` and ``signoff run
+``make ir-map`` and ``make ir-report`` ran after the command (PASS, 21 s
+and 272 s). The maps were renewed, and the own analysis agrees with the
+command's: 7.240 mV (0.60%) VDD and 7.734 mV (0.64%) VSS at the virus
+power, 0.75% and 0.81% at 1.25 times against 1.94%. Not run on this
+build: ``make handoff``, ``make drc-extra`` and ``signoff run
 --release``.
