@@ -17,9 +17,9 @@ KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klay
 # slow setup; the fast rounds now hold the nets under the setup guard and
 # put delay cells only in front of endpoint pins with 1.5 ns of slow setup
 # slack, so the last round leaves setup as the round before left it.
-FINAL_INPUT ?= $(BUILD)/eco_ties.odb
+FINAL_INPUT ?= $(BUILD)/eco_drivers.odb
 
-.PHONY: cts grt grt-setup grt-hold route eco-setup eco-hold eco-hold-slow eco-setup2 eco-setup3 eco-hold2 eco-ties final gds views clock-report
+.PHONY: cts grt grt-setup grt-hold route eco-setup eco-hold eco-hold-slow eco-setup2 eco-setup3 eco-hold2 eco-ties eco-drivers final gds views clock-report
 
 cts:   $(BUILD)/cts.odb
 grt:   $(BUILD)/grt.odb
@@ -33,6 +33,7 @@ eco-setup2: $(BUILD)/eco_setup2.odb
 eco-setup3: $(BUILD)/eco_setup3.odb
 eco-hold2: $(BUILD)/eco_hold2.odb
 eco-ties:  $(BUILD)/eco_ties.odb
+eco-drivers: $(BUILD)/eco_drivers.odb
 final: $(BUILD)/final.odb
 gds:   $(BUILD)/final.gds
 
@@ -76,10 +77,17 @@ $(BUILD)/eco_hold2.odb: $(BUILD)/eco_setup3.odb $(ROUTE_SETUP) flow/lib/eco.tcl
 	$(call pnr_stage,flow/lib/eco.tcl,eco_hold2,INPUT_DB=$< SPEF=$(BUILD)/eco_setup3.spef CORNERS=fast REPAIR=hold STAGE=eco_hold2 \
 	    SETUP_NETS=$(BUILD)/eco_setup3.setup_nets PIN_SLACKS=$(BUILD)/eco_setup3.pin_slacks)
 
-# Tie cells far from their loads move beside them, and only their nets are
-# routed again.
-$(BUILD)/eco_ties.odb: $(BUILD)/eco_hold2.odb $(ROUTE_SETUP) flow/lib/eco.tcl
+# Tie cells far from their loads move beside them, macro pins and gates
+# whose diode the repairs moved out of reach get one on a free site within
+# reach, and only their nets are routed again.
+$(BUILD)/eco_ties.odb: $(BUILD)/eco_hold2.odb $(ROUTE_SETUP) flow/lib/eco.tcl flow/lib/diode_eco.tcl
 	$(call pnr_stage,flow/lib/eco.tcl,eco_ties,INPUT_DB=$< SPEF=$(BUILD)/eco_hold2.spef CORNERS=slow REPAIR=ties STAGE=eco_ties)
+
+# Drivers that the extracted slow-corner parasitics put over a slew or
+# capacitance limit take the next drive strength; with none the database
+# is kept as it is.
+$(BUILD)/eco_drivers.odb: $(BUILD)/eco_ties.odb $(ROUTE_SETUP) flow/lib/eco.tcl flow/lib/diode_eco.tcl
+	$(call pnr_stage,flow/lib/eco.tcl,eco_drivers,INPUT_DB=$< SPEF=$(BUILD)/eco_ties.spef CORNERS=slow REPAIR=drivers STAGE=eco_drivers)
 
 $(BUILD)/final.odb: $(FINAL_INPUT) $(ROUTE_SETUP) flow/lib/finish.tcl
 	$(call pnr_stage,flow/lib/finish.tcl,final,INPUT_DB=$<)

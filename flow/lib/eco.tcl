@@ -3,19 +3,23 @@
 # ----------------------------------------------------------------------------
 
 # The caller loads one corner (CORNERS), names the checks (REPAIR, setup or
-# hold or both, or ties alone) and the stage (STAGE) as in route_repair.tcl,
-# and gives the input stage's SPEF. Only nets on new, moved or resized cells
-# are routed again.
+# hold or both, or ties alone, or drivers alone) and the stage (STAGE) as in
+# route_repair.tcl, and gives the input stage's SPEF. Only nets on new,
+# moved or resized cells are routed again. ties moves far tie cells to their
+# loads and gives the macro pins the diodes they lack (diode_eco.tcl);
+# drivers resizes the drivers that the extracted parasitics put over a
+# slew or capacitance limit.
 
 source [file dirname [info script]]/scenes.tcl
 source $flow_dir/lib/diodes.tcl
+source $flow_dir/lib/diode_eco.tcl
 set stage_start [clock milliseconds]
 set repair $::env(REPAIR)
 set stage  $::env(STAGE)
-set unknown [lsearch -all -inline -not -regexp $repair {^(setup|hold|ties)$}]
+set unknown [lsearch -all -inline -not -regexp $repair {^(setup|hold|ties|drivers)$}]
 if {[llength $corners] != 1 || [llength $repair] == 0 || [llength $unknown] > 0
-    || ("ties" in $repair && [llength $repair] > 1)} {
-  error "eco.tcl wants one corner and REPAIR of setup and hold, or ties, got '$corners' and '$repair'"
+    || (("ties" in $repair || "drivers" in $repair) && [llength $repair] > 1)} {
+  error "eco.tcl wants one corner and REPAIR of setup and hold, or ties or drivers alone, got '$corners' and '$repair'"
 }
 
 load_modes 1
@@ -244,9 +248,14 @@ if {"hold" in $repair} {
     hold_pin_repair $::env(PIN_SLACKS)
   }
 }
+set diode_nets {}
 if {"ties" in $repair} {
   move_ties $tie_reach
-  macro_diodes 1
+  legalize_changed $placed
+  set diode_nets [macro_diodes_eco]
+}
+if {"drivers" in $repair} {
+  upsize_overloaded
 }
 foreach inst $held_cells {
   $inst setDoNotTouch 0
@@ -275,6 +284,13 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $touched} {
       lappend touched $net
     }
+  }
+}
+# A removed diode leaves no cell behind to name its net.
+foreach name $diode_nets {
+  set net [$block findNet $name]
+  if {$net ni $touched} {
+    lappend touched $net
   }
 }
 # Clock nets keep the wires and rules of their own route. Their cells are

@@ -17,6 +17,23 @@ legalize_changed $cells
 global_connect
 check_placement -verbose
 
+# The diodes of the clock nets stay where they are from here on: the ECO
+# rounds keep the clock nets' wires and cannot move them back. In the final
+# database of signoff-16 the lane 0 Q macro's B_CLK diode lay 60.2 um from
+# its pin.
+set firm 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $antenna_cell} {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    $inst setPlacementStatus FIRM
+    incr firm
+  }
+}
+puts "diodes: $firm on clock nets held FIRM"
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
