@@ -48,18 +48,33 @@ proc build_site_map {} {
   }
 }
 
-# A cell may shift along its row to open a site for a diode when it is
-# placed (not fixed), single-row, no diode, and on no clock net: the ECO
-# rounds keep the clock nets' wires.
-proc shiftable {inst} {
+# A cell may shift by dx along its row to open a site for a diode when it
+# is placed (not fixed), single-row and on no clock net: the ECO rounds keep
+# the clock nets' wires. A diode may shift when it still reaches every macro
+# pin or gate of its net that it reached.
+proc shiftable {inst {dx 0}} {
   if {$inst eq ""} {
     # a diode placed in this round
     return 0
   }
   if {[$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]
-      || [[$inst getMaster] getName] eq $::antenna_cell
       || [[$inst getMaster] getHeight] != $::row_height} {
     return 0
+  }
+  if {[[$inst getMaster] getName] eq $::antenna_cell} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+    lassign [diode_center $inst] diode_x diode_y
+    foreach point [diode_points $net] {
+      lassign $point x y reach
+      if {abs($diode_x - $x) + abs($diode_y - $y) <= $reach
+          && abs($diode_x + $dx - $x) + abs($diode_y - $y) > $reach} {
+        return 0
+      }
+    }
+    return 1
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -68,6 +83,21 @@ proc shiftable {inst} {
     }
   }
   return 1
+}
+
+# A gate may move to a site with room for its diode when it may shift and
+# has one signal input, so that no other pin's diode falls out of reach.
+proc movable_gate {gate} {
+  if {$gate eq "" || ![shiftable $gate]} {
+    return 0
+  }
+  set inputs 0
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    }
+  }
+  return [expr {$inputs == 1}]
 }
 
 # Gaps of a row segment: {x0 x1 cells} with the cells between this gap and
@@ -116,7 +146,7 @@ proc cascade {gaps j width step max_shift} {
       return fail
     }
     foreach inst [lindex $gaps $group_gap 2] {
-      if {![shiftable $inst] || [llength $shifts] >= $max_shift} {
+      if {![shiftable $inst [expr {$step * $remaining}]] || [llength $shifts] >= $max_shift} {
         return fail
       }
       lappend shifts [list $inst [expr {$step * $remaining}]]
@@ -132,7 +162,7 @@ proc cascade {gaps j width step max_shift} {
 # lists {inst dx} for the cells that move along the row to open it, or {}
 # when no row within reach has one. A free gap wins over one opened by
 # moving at most max_shift cells into the gaps on one side of it.
-proc free_site {x y reach width {max_shift 8}} {
+proc free_site {x y reach width {max_shift 16}} {
   foreach shifting {0 1} {
     set best {}
     set best_distance [expr {$reach + 1}]
@@ -212,8 +242,9 @@ proc use_site {site width} {
   dict set ::site_used $y [lsort -integer -index 0 $used]
 }
 
-# Points that a diode on the net must reach: {x y reach} for each macro
-# input on it, and for each gate on it when a macro output drives it.
+# Points that a diode on the net must reach: {x y reach gate} for each
+# macro input on it (gate empty), and for each gate on it when a macro
+# output drives it.
 # Clock nets keep their wires in the ECO rounds and are left out; their
 # macro pins got diodes at the global route.
 proc diode_points {net} {
@@ -239,9 +270,9 @@ proc diode_points {net} {
       if {[string match *CLK [[$iterm getMTerm] getName]]} {
         continue
       }
-      lappend points [concat [pin_center $iterm] [expr {$::diode_pin_reach * $dbu}]]
+      lappend points [concat [pin_center $iterm] [expr {$::diode_pin_reach * $dbu}] {{}}]
     } elseif {$macro_driven} {
-      lappend points [concat [pin_center $iterm] [expr {$::diode_gate_reach * $dbu}]]
+      lappend points [concat [pin_center $iterm] [expr {$::diode_gate_reach * $dbu}] [$iterm getInst]]
     }
   }
   return $points
@@ -321,12 +352,13 @@ proc macro_diodes_eco {} {
   build_site_map
   set added 0
   set shifted 0
+  set gates_moved 0
   set unplaced {}
   set fallback {}
   dict for {name open} $missing {
     set net [$block findNet $name]
     foreach point $open {
-      lassign $point x y reach
+      lassign $point x y reach gate
       set diodes {}
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -340,6 +372,24 @@ proc macro_diodes_eco {} {
       set site [free_site $x $y $reach $width]
       add_diode $net $x $y
       set diode [$block findInst macro_diode_$::diode_index]
+      if {$site eq "" && [movable_gate $gate]} {
+        # The gate moves, by at most twice the reach, to a site with room
+        # for its diode beside it.
+        set gate_width [[$gate getMaster] getWidth]
+        set site [free_site $x $y [expr {2 * $reach}] [expr {$gate_width + $width}]]
+        if {$site ne ""} {
+          lassign $site site_x site_y orient shifts
+          $gate setOrient $orient
+          $gate setLocation $site_x $site_y
+          $diode setOrient $orient
+          $diode setLocation [expr {$site_x + $gate_width}] $site_y
+          use_site $site [expr {$gate_width + $width}]
+          incr shifted [llength $shifts]
+          incr gates_moved
+          incr added
+          continue
+        }
+      }
       if {$site eq ""} {
         lappend fallback $diode
         lappend unplaced "$name ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
@@ -370,7 +420,8 @@ proc macro_diodes_eco {} {
   }
   puts "diode eco: [dict size $missing] nets with a macro pin or gate beyond its diode's reach,\
         $removed macro diodes serving none of their pins removed, $added diodes added,\
-        $shifted cells shifted along their rows to open sites, [llength $unplaced] without a site in reach"
+        $shifted cells shifted along their rows to open sites, $gates_moved gates moved to a site with room\
+        for their diode, [llength $unplaced] without a site in reach"
   foreach entry $unplaced {
     puts "diode eco: no site in reach on $entry, legalized to the nearest free site"
   }
