@@ -964,10 +964,24 @@ place                  one per macro input, just outside the halo on the pin's
                        edge, and one beside each gate on a macro output, after a
                        first legalization
 grt                    at the macro clock pins, and where the clock trees and
-                       their repair changed a macro net
-eco_ties               where an ECO repair put a new cell between a macro pin and
-                       its diode
+                       their repair changed a macro net; every diode on a clock
+                       net is then held FIRM, since the ECO rounds keep the clock
+                       nets' wires and cannot move it back
+eco_ties               one for every macro input and every gate on a macro
+                       output whose diode the repairs moved out of reach (60 µm
+                       and 20 µm), on the nearest free site within reach, else
+                       on one opened by shifting up to 16 cells that are on no
+                       clock net along their row, else beside its gate, which
+                       moves by at most twice the reach (gates with one input
+                       only); on such a net a macro diode that reaches none of
+                       its macro pins and gates leaves it first
 =====================  ==========================================================
+
+A far diode's wire is load without protection: in signoff-16 such wires of 82
+to 169 µm, with the diodes added beside them, put 14 macro pins over the slew
+limit at the slow corner. The eco_drivers round after eco_ties resizes every
+driver that the extracted slow-corner parasitics put over a slew or
+capacitance limit, and routes its nets again.
 
 ``make diode-check`` requires a diode on the net within 60 µm of every macro
 input and within 20 µm of every gate on a macro output in the final database.

@@ -157,6 +157,28 @@ proc cascade {gaps j width step max_shift} {
   return $shifts
 }
 
+# True when a cell of the given width at (x, y), and the shifted cells at
+# their new places, keep clock_hold_margin from every clock net's Metal1
+# and Metal2 shape. The ECO rounds move a changed cell off such a shape
+# (clear_clock_wires in scenes.tcl), which took 13 diodes of eco_ties out of
+# reach before this test.
+proc site_clear {x y width shifts} {
+  set margin $::site_clock_margin
+  if {[box_hits $::site_clock_bins $::site_clock_step [expr {$x - $margin}] [expr {$y - $margin}] \
+         [expr {$x + $width + $margin}] [expr {$y + $::row_height + $margin}]]} {
+    return 0
+  }
+  foreach shift $shifts {
+    lassign $shift inst dx
+    set box [$inst getBBox]
+    if {[box_hits $::site_clock_bins $::site_clock_step [expr {[$box xMin] + $dx - $margin}] \
+           [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $dx + $margin}] [expr {[$box yMax] + $margin}]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # A site for a cell of the given width whose centre lies nearest (x, y) and
 # at most reach dbu from it (Manhattan): {x y orient shifts}, where shifts
 # lists {inst dx} for the cells that move along the row to open it, or {}
@@ -190,10 +212,18 @@ proc free_site {x y reach width {max_shift 16}} {
           }
           set candidates {}
           if {!$shifting} {
+            # Site-aligned places in the gap, nearest the target first
             set first [expr {$seg_x0 + (($gap_x0 - $seg_x0 + $site - 1) / $site) * $site}]
             set last [expr {$seg_x0 + (($gap_x1 - $width - $seg_x0) / $site) * $site}]
-            if {$last >= $first} {
-              lappend candidates [list [expr {min(max($near, $first), $last)}] {}]
+            set places {}
+            for {set place $first} {$place <= $last} {incr place $site} {
+              lappend places [list [expr {abs($place - $near)}] $place]
+            }
+            foreach place [lsort -integer -index 0 $places] {
+              if {[site_clear [lindex $place 1] $row_y $width {}]} {
+                lappend candidates [list [lindex $place 1] {}]
+                break
+              }
             }
           } elseif {$gap_x1 - $gap_x0 < $width} {
             # The cells on the left move left and the diode ends at the
@@ -211,7 +241,7 @@ proc free_site {x y reach width {max_shift 16}} {
           foreach candidate $candidates {
             lassign $candidate site_x shifts
             set distance [expr {abs($site_x + $width / 2 - $x) + $dy}]
-            if {$distance < $best_distance} {
+            if {$distance < $best_distance && ($shifts eq "" || [site_clear $site_x $row_y $width $shifts])} {
               set best_distance $distance
               set best [list $site_x $row_y $orient $shifts]
             }
@@ -350,6 +380,9 @@ proc macro_diodes_eco {} {
 
   # New diodes on free sites within reach
   build_site_map
+  set ::site_clock_step [expr {20 * [$block getDbUnitsPerMicron]}]
+  set ::site_clock_margin [expr {round($::clock_hold_margin * [$block getDbUnitsPerMicron])}]
+  set ::site_clock_bins [clock_shape_bins $::site_clock_step]
   set added 0
   set shifted 0
   set gates_moved 0
