@@ -977,11 +977,12 @@ eco_ties               one for every macro input and every gate on a macro
                        its macro pins and gates leaves it first
 =====================  ==========================================================
 
-A far diode's wire is load without protection: in signoff-16 such wires of 82
-to 169 µm, with the diodes added beside them, put 14 macro pins over the slew
-limit at the slow corner. The eco_drivers round after eco_ties resizes every
-driver that the extracted slow-corner parasitics put over a slew or
-capacitance limit, and routes its nets again.
+A diode's wire and pin add load to the net. Where one sg13g2_buf_1 or buf_2
+drives several macro pins, each with its diode, or a net across the table
+channel, the slew at the macro pins exceeded its limit at the slow corner
+after eco_ties (23 pins in signoff-17). The eco_drivers round after eco_ties
+resizes every driver that the extracted slow-corner parasitics put over a
+slew or capacitance limit, and routes its nets again.
 
 ``make diode-check`` requires a diode on the net within 60 µm of every macro
 input and within 20 µm of every gate on a macro output in the final database.

@@ -69,6 +69,7 @@ mutants-04    1a73e15   bench, mutants      n/a        n/a       n/a            
 mutants-05    b7ac7e7   bench, mutants      n/a        n/a       n/a             n/a       n/a    n/a
 antenna-01    22e495b   detailed route      -0.512     -0.512    -1.954 (fast)   0         1      n/a
 signoff-16    d142a4a   sign-off, ECO       +0.092396  0         +0.031964       0         0      4,350,432
+signoff-17    300e7b0   sign-off, ECO       +0.085382  0         +0.031974       0         0      4,350,210
 ============  ========  ==================  =========  ========  ==============  ========  =====  ===============
 
 From grt-02 on, timing is read with one corner loaded a session, on the
@@ -108,11 +109,13 @@ antenna-01 is the detailed route of the first build with the SRAM diodes,
 before its ECO rounds, with the strict antenna check on a GDS streamed from
 it; its hold figure is the fast corner's before hold repair. signoff-16 is
 that build taken on to the GDS and signed off (SIGNOFF FAIL on the
-electrical group).
+electrical group). signoff-17 is signoff-16's build from its eco_hold2
+database on, with the ECO diode placement and the eco_drivers round (SIGNOFF
+OPEN on the top_layer row alone).
 
 synth-01 and place-01 ran on the working tree just before
 commit bd1d9cb, whose RTL differs from it only in the pads' supply pins and
 the fit start. Each run has its record beside this file. ``tfm_chip_placed.png`` is the
 placed design of place-01, ``tfm_chip_routed.png`` the routed design of
-signoff-16, and ``tfm_chip_ir_VDD.png`` and ``tfm_chip_ir_VSS.png`` the static
-drop maps of signoff-16 (0 mV blue to the worst drop red).
+signoff-17, and ``tfm_chip_ir_VDD.png`` and ``tfm_chip_ir_VSS.png`` the static
+drop maps of signoff-17 (0 mV blue to the worst drop red).

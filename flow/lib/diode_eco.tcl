@@ -4,14 +4,13 @@
 
 # The repairs and legalizations after placement move the diodes of
 # diodes.tcl away from their pins, and put new cells between a macro pin and
-# its diode. In the last ECO round every macro input and every gate on a
+# its diode. In the eco_ties round every macro input and every gate on a
 # macro output whose nearest diode lies beyond its reach gets a new diode on
 # a free site within reach, found here: the legalizer, given the pin's
 # position, put diodes beside the crowded table-macro edges up to 101 um
 # from their pins (signoff-16). A macro diode that no longer serves a pin of
 # its net within reach leaves the net first, since its wire adds load
-# without protecting a gate: such wires of 82 to 169 um put 14 macro pins
-# over the slew limit at the slow corner (signoff-16).
+# without protecting a gate.
 
 # Free sites, row by row: ::site_rows maps a row's origin y to its segments
 # {x0 x1 site_width orient}, and ::site_used to the cells on it as sorted

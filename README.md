@@ -12,42 +12,34 @@ and the delay table. The specification is doc/specification.rst, the ports
 and registers are in doc/interface.rst, and doc/integration.rst holds the
 notes for chip integration and the board.
 
-![Routed chip: signoff-16](runs/tfm_chip_routed.png)
+![Routed chip: signoff-17](runs/tfm_chip_routed.png)
 
 ## Layout and sign-off
 
-The newest layout is that of signoff-16 (runs/signoff-16.rst), the first
-with antenna diodes at the SRAMs. Its build is not a clean build of one
-commit (the record says which stage ran with which flow), and its
-sign-off run and own checks ran at commit d142a4a. The command's
-verdict is SIGNOFF FAIL: 27 groups pass, the electrical group fails on 14
-macro pins at the slow corner (worst tx0's A_BIST_REN, 0.642 ns against
-0.595 ns), and the routing group is open on the top_layer 'tool:' row.
-Setup (+0.092396 ns), hold (+0.031964 ns), DRC, LVS, the command's antenna
-group and the static drop (0.6445%) pass. make antenna-strict passes on
-its final GDS: no ratio above 220 and no marker at a macro. Of the own
-checks make diode-check (73 pins with their diode beyond reach) and make
-clock-check (clk at slow: insertion 3.698 ns, skew 0.825 ns) fail.
+The newest layout is that of signoff-17 (runs/signoff-17.rst), with
+antenna diodes at every SRAM input and beside every gate that an SRAM
+output drives. Its build is not a clean build of one commit: it is
+signoff-16's build from the eco_hold2 database on, with the ECO diode
+placement and the eco_drivers round of commit 300e7b0, so its place stage
+ran with a diode reach of 50 µm and its grt stage without the FIRM
+clock-net diodes (the record says which stage ran with which flow). Its
+sign-off run and own checks ran at commit 300e7b0, and every figure in the
+table below comes from them unless its run column names another run.
 
-The targets table below holds the figures of signoff-15
-(runs/signoff-15.rst), the newest layout whose verdict was SIGNOFF OPEN.
-It has no SRAM diodes. Its build
-is signoff-14's, one uninterrupted `make signoff` of a clean clone of
-commit 021addd (runs/signoff-14.rst), taken on from its last ECO round by
-the ECO stage eco_ties of commit 8f8d079, and `make signoff` of commit
-dd5b16b then ran on it from that stage. Every figure in the table below
-comes from that run unless its run column names another. The commits
-after dd5b16b add the own check make bist-enable-check (70a1b5b), which
-ran on the same build, and documents and records only.
+The command's verdict is SIGNOFF OPEN: 28 groups pass, and the one open
+item is the routing group's 'tool:' row (top_layer, see below), whose
+stand-in check passes. **It is not signed off**, since only SIGNOFF PASS
+is. Setup (+0.085382 ns), hold (+0.031974 ns), every slew and load limit,
+the clocks group, the command's antenna group, DRC with density, LVS and
+the static drop (0.6444%) pass on the command's own figures. make
+antenna-strict passes on its final GDS: no ratio above 220 and no marker
+at a macro. Of the project's own checks make diode-check (5 pins with
+their diode beyond reach) and make clock-check (clk at slow: insertion
+3.701 ns, skew 0.825 ns) fail.
 
-The command's verdict on it is SIGNOFF OPEN: 27 groups pass, and the
-one open item is the routing group's 'tool:' row (top_layer, see below),
-whose stand-in check passes. **It is not signed off**, since only SIGNOFF
-PASS is. Setup (+0.45428 ns), hold (+0.023342 ns), the slew and load limits,
-the clocks group, DRC with density, LVS and the static drop all pass on
-the command's own figures. Of the project's own checks only make
-clock-check fails, on the clk skew at the slow corner alone (0.764 ns
-against 0.6 ns); the insertion (3.488 ns at slow) is within its 3.5 ns.
+signoff-16, the first layout with the diodes, failed the electrical group
+on 14 macro pins at slow; signoff-15, which has none, was the newest
+layout with SIGNOFF OPEN before signoff-17.
 
 Against release 1.1 the chip's constraints changed: func leaves mbist's
 active register free, so the BIST enable's edges are timed, and the
@@ -60,50 +52,52 @@ while their reset is low (DR-50); the gates are unchanged.
 Commit 22e495b adds antenna diodes at every SRAM input and beside every
 gate that an SRAM output drives (specification section 9.5), because the
 SRAM abstracts hide the macros' own wires and gates from check_antennas.
-signoff-15's layout was built before them and has not been run through
-the strict antenna check (make antenna-strict).
+Commits e1feb7d to 300e7b0 hold the clock-net diodes FIRM after the grt
+stage, place the diodes again in eco_ties where the repairs moved them out
+of reach, and add the eco_drivers round.
 
 Release 1.1 is the layout of signoff-12 (commit 7353031), with its
 release run (release-02), hand-off views and the kit's extra DRC rules
-(drc-extra-03). It was built with the weaker constraints above, and this
-layout supersedes it. This layout has had no `signoff run --release`
-yet. `make handoff` wrote its 19 views and passed its check, and the
-kit's extra DRC rules ran on its GDS in drc-extra-04.
+(drc-extra-03). It was built with the weaker constraints above, and
+signoff-17's layout supersedes it. That layout has had no `signoff run
+--release`, `make handoff` or `make drc-extra` yet; on signoff-15's build
+`make handoff` wrote its 19 views and passed its check, and the kit's
+extra DRC rules ran on its GDS in drc-extra-04.
 
 ## Targets and results
 
-Figures are those of signoff-15 (build of commit 021addd with the eco_ties
-stage of 8f8d079, signed off at dd5b16b) unless the run column names
-another run.
+Figures are those of signoff-17 (signoff-16's build with the eco_ties and
+eco_drivers rounds of commit 300e7b0, signed off at 300e7b0) unless the run
+column names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 100 MHz in func and bist, setup at slow 1.08 V 125 C | +0.45428 ns at the slow corner with maximum RC, from u_core.u_fit.angle_weight[1]_reg to u_core.u_fit.weighted_term[25]_reg | signoff-15 |
-| Hold | met at every corner | +0.023342 ns at the fast corner, lane 1's sample_q_a2[3]_reg to its Q bin bank's B_DIN[4], in shift and func | signoff-15 |
-| BIST enable | one clk period from mbist's active register, every corner | paths to the DOUT clock gates and loads timed by the command (+2.57 ns at slow, +0.18 ns hold at fast); the 20 BIST_EN pins +2.899 ns at slow (make bist-enable-check) | signoff-15 |
+| Core clock | 100 MHz in func and bist, setup at slow 1.08 V 125 C | +0.085382 ns at the slow corner with maximum RC, from u_core.u_parser.write_position[0]_reg to a window clock-gate copy's GATE pin (u_core.u_window.g_buffer[0].g_sample[10]) | signoff-17 |
+| Hold | met at every corner | +0.031974 ns at the fast corner, lane 1's sample_q_a2[3]_reg to its Q bin bank's B_DIN[4], in shift | signoff-17 |
+| BIST enable | one clk period from mbist's active register, every corner | paths to the DOUT clock gates and loads timed by the command (its slack group passes); the 20 BIST_EN pins +2.155 ns at slow (make bist-enable-check) | signoff-17 |
 | BIST fail to the ring | 5 ns from the clk edge, ahead of bist_done | worst fail path 1.88 ns, bist_done's launching register within 0.084 ns of the fail registers' clock | signoff-15 |
-| Size | about 31,000 cells (ceiling 62,000) | 31,256 logic cells, 55,473 placed cells in all | signoff-15 |
+| Size | about 31,000 cells (ceiling 62,000) | 31,256 logic cells, 59,795 placed cells in all | signoff-17 |
 | Memories | 12 SRAM macros | 8 x 2P 1024x32, 4 x 1P 1024x64 | place-01 |
-| Core utilization | 48% | 48.04% routed (cells 1,156,479 um2 and macros 3,169,123 um2 over 9,003,960 um2) | signoff-15 |
-| Die | square, 66 pads in the required pinout, at most 13,838,400 um2 | 3,720 um square (13,838,400 um2), core 3,000.00 x 3,001.32 um | signoff-15 |
-| Throughput | at most 66 core cycles an A-scan | 66 (FIGURE ascan_cycles) | signoff-15 |
-| Clock tree | clk insertion at most 3.5 ns, skew 0.6 ns, every sink | at the slow corner 3.488 ns insertion, met, and 0.764 ns skew, not met; typical (2.370, 0.557 ns) and fast (1.702, 0.425 ns) met (make clock-check); signoff-14 read 3.520 and 0.775 ns | signoff-15 |
-| Clock slew | 150 ps at the typical corner | the command's clocks group passes (33 of 33); make clock-check's worst pin 128 ps | signoff-15 |
-| Electrical | Liberty and SDC slew and load limits | all met (28 of 28 items); signoff-14 missed two tie-driven macro pins, mended by eco_ties | signoff-15 |
-| Routing | Metal2 to Metal5 for signals, no marker, no open or short | 0 router markers, 0 antenna violations, no short; no signal or clock wire above Metal5 (make top-layer-check); 46 signal ports on their TopMetal2 bond pads | signoff-15 |
-| Antennas at the SRAMs | ratio 200 with the macros' own wires and gates | not checked on signoff-15, which has no SRAM diodes; on the detailed route of the diode flow no ratio above 220 and no marker at a macro (6 gates at 200.0 to 200.9); on signoff-16's final GDS no ratio above 220 and no marker at a macro (4 gates at 200.0 to 200.3, make antenna-strict); make diode-check 73 misses on signoff-16 | antenna-01, signoff-16 |
-| Static drop | 1.55% per rail at the virus power, six VDD and six VSS core pads | 0.60% VDD (7.153 mV), 0.62% VSS (7.460 mV); at 1.25 times the power 0.75% and 0.78% against 1.94% (make ir-report) | signoff-15 |
-| Power | workload virus window | 174.8 mW at the typical corner | signoff-15 |
-| DRC | clean, with density, seal ring and fill | clean, density included (591 rules); the kit's extra rules pass on its GDS too, bond-pad markers inside the kit's pad cells aside (814, not counted by the command) | signoff-15, drc-extra-04 |
-| LVS | clean | clean (378,827 instances, 55,458 nets, 50 ports) | signoff-15 |
-| Scan | 8 chains on lnk_data[7:0] and res_data[7:0] | 978 to 979 flops a chain, 7,829 flops; shift simulation passes on the final netlist | signoff-15 |
-| BIST | all 12 macros | passes on the final netlist (make bist-sim) | signoff-15 |
-| Bench | coverage 90%, mutants 85% and 70% | twelve runs; 98.4% lines, 98.3% branches; mutants 93.3% and 85.0% | mutants-05, signoff-15 |
-| Logic checks | equivalence, RTL match, structure, crossings, gate simulation | pass on the final netlist | signoff-15 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide running 50 um | passes in straps and rings (make tm2-check) | signoff-15 |
+| Core utilization | 48% | 48.31% routed (cells 1,181,087 um2 and macros 3,169,123 um2 over 9,003,960 um2) | signoff-17 |
+| Die | square, 66 pads in the required pinout, at most 13,838,400 um2 | 3,720 um square (13,838,400 um2), core 3,000.00 x 3,001.32 um | signoff-17 |
+| Throughput | at most 66 core cycles an A-scan | 66 (FIGURE ascan_cycles) | signoff-17 |
+| Clock tree | clk insertion at most 3.5 ns, skew 0.6 ns, every sink | at the slow corner 3.701 ns insertion and 0.825 ns skew, not met; typical (2.520, 0.569 ns) and fast (1.833, 0.436 ns) met (make clock-check); signoff-15 read 3.488 and 0.764 ns at slow | signoff-17 |
+| Clock slew | 150 ps at the typical corner | the command's clocks group passes (33 of 33); make clock-check's worst pin 124 ps | signoff-17 |
+| Electrical | Liberty and SDC slew and load limits | all met (28 of 28 items); signoff-16 missed 14 macro pins at slow, mended by eco_drivers | signoff-17 |
+| Routing | Metal2 to Metal5 for signals, no marker, no open or short | 0 router markers, 0 antenna violations, no short; no signal or clock wire above Metal5 (make top-layer-check); 46 signal ports on their TopMetal2 bond pads | signoff-17 |
+| Antennas at the SRAMs | ratio 200 with the macros' own wires and gates | no ratio above 220 and no marker at a macro on the final GDS (4 gates at 200.0 to 200.3, make antenna-strict); make diode-check 5 misses (73 on signoff-16) | signoff-17 |
+| Static drop | 1.55% per rail at the virus power, six VDD and six VSS core pads | 0.60% VDD (7.239 mV), 0.64% VSS (7.733 mV); at 1.25 times the power 0.75% and 0.81% against 1.94% (make ir-report) | signoff-17 |
+| Power | workload virus window | 174.8 mW at the typical corner | signoff-17 |
+| DRC | clean, with density, seal ring and fill | clean, density included (591 rules); the kit's extra rules passed on signoff-15's GDS, bond-pad markers inside the kit's pad cells aside (814, not counted by the command), and have not run on signoff-17's | signoff-17, drc-extra-04 |
+| LVS | clean | clean (381,752 instances, 55,786 nets, 50 ports) | signoff-17 |
+| Scan | 8 chains on lnk_data[7:0] and res_data[7:0] | 978 to 979 flops a chain, 7,829 flops; shift simulation passes on the final netlist | signoff-17 |
+| BIST | all 12 macros | passes on the final netlist (make bist-sim) | signoff-17 |
+| Bench | coverage 90%, mutants 85% and 70% | twelve runs; 98.4% lines, 98.3% branches; mutants 93.3% and 85.0% | mutants-05, signoff-17 |
+| Logic checks | equivalence, RTL match, structure, crossings, gate simulation | pass on the final netlist | signoff-17 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide running 50 um | passes in straps and rings (make tm2-check) | signoff-17 |
 
 The IR maps runs/tfm_chip_ir_VDD.png and runs/tfm_chip_ir_VSS.png are
-those of signoff-16 (0.6445% at worst, make ir-map).
+those of signoff-17 (0.6444% at worst, make ir-map).
 
 ## Hand-off
 
@@ -128,9 +122,11 @@ and the own check's; global and detailed routing with antenna repair; the
 ECO stages, which keep every clock net as the detailed route left it
 (make clock-wire-check) and move far tie cells to their loads; setup and
 hold at every corner and mode, the BIST enable included, and every slew
-and load limit, on the command's figures (signoff-15); the GDS with seal
+and load limit, on the command's figures (signoff-17); the GDS with seal
 ring and fill, DRC with density and LVS clean; static IR drop with its
-report at 1.25 times the virus power; BIST and scan on the final netlist.
+report at 1.25 times the virus power; BIST and scan on the final netlist;
+antenna diodes at the SRAMs, with no metal ratio above 220 on the final GDS
+by the strict count of make antenna-strict (signoff-17).
 CI runs the model tests, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow to the stitched placement,
 `signoff run --early` on it, the floorplan check and the bad inputs of the
@@ -138,9 +134,11 @@ top-layer, overflow and strict antenna checks.
 
 Open:
 
-- The clk skew at the slow corner: 0.764 ns against 0.6 ns in
-  signoff-15, the best figure so far, whose insertion (3.488 ns) meets its
-  3.5 ns limit; typical and fast pass (make clock-check). signoff-14 read
+- The clk tree at the slow corner: insertion 3.701 ns (limit 3.5 ns) and
+  skew 0.825 ns (limit 0.6 ns) in signoff-17, as in signoff-16 (3.698 and
+  0.825 ns); typical and fast pass (make clock-check). signoff-15 read
+  0.764 ns of skew, the best figure so far, with an insertion (3.488 ns)
+  within its limit. signoff-14 read
   3.520 and 0.775 ns, signoff-12 3.746 and 1.148 ns, signoff-13 3.919 and
   1.200 ns. The cause is the global
   route's detour of clock nets out of the channel between the tx and rx
@@ -153,7 +151,7 @@ Open:
   signal traffic.
 - The BIST_EN pins of the 12 macros carry no timing check in the kit's
   Liberty, so the command cannot time the BIST enable up to them; make
-  bist-enable-check stands in (worst +2.899 ns at slow). The
+  bist-enable-check stands in (worst +2.155 ns at slow in signoff-17). The
   command's pending list takes only rows under which one of its items
   fails, so this miss has no row there.
 - A core_reset after a finished BIST run clears bist_done and the fail
@@ -164,26 +162,23 @@ Open:
 - The routing item top_layer lists the 46 signal ports and no wire. Each
   port is its bond pad, which the kit draws on TopMetal2, so the item
   cannot pass on a padded chip; tried again with signoff 1.6d on
-  signoff-14 and signoff-15, with the same result. The row starts with
+  signoff-14 to signoff-17, with the same result. The row starts with
   'tool:'. The limit of Metal1 to Metal5 for signals stays, the ports stay
   on their bond pads, and make top-layer-check stands in: no signal or
-  clock wire or via above Metal5 in the final DEF (passes on signoff-15).
-- SRAM antenna diodes: the layout of signoff-15 has none, and the strict
-  antenna check has not run on it. signoff-16, the first layout with them,
-  fails the command's electrical group on 14 macro pins at slow (0.607 to
-  0.642 ns against 0.595 ns). Their nets, driven by buf_1 or buf_2, carry
-  a diode that the grt stage's legalizations moved 82 to 169 um from the
-  pin and one or two that later stages added; eco_ties adds diodes but
-  repairs nothing after them. The fix is to drop the far diode of a net
-  that gets a new one and to repair the drivers of the nets that eco_ties
-  changes. make diode-check fails on signoff-16 with 53 macro inputs whose
-  diode is 60 to 101 um away and 20 gates at 20 to 37 um, mostly at the
-  table macros in the crowded centre channel. make antenna-strict passes
-  on signoff-16's final GDS. Holding the diodes FIRM was tried and not
-  taken (antenna-01). signoff-16 has had no make handoff, drc-extra or
-  release run.
-- signoff-16's clk tree at slow: insertion 3.698 ns (limit 3.5 ns) and
-  skew 0.825 ns (limit 0.6 ns), worse than signoff-15.
+  clock wire or via above Metal5 in the final DEF (passes on signoff-17).
+- SRAM antenna diodes: make diode-check fails on signoff-17 with 5 of
+  4,184 pins whose diode lies beyond reach: rx0's A_BM[16] (75.3 um),
+  A_BIST_BM[58] (60.8 um), tx0's A_BIST_DIN[50] (62.8 um), the gate
+  wire19571 on rx0's A_DOUT[28] (31.2 um, reach 20 um), and lane 0 Q's
+  B_CLK (60.2 um). For the first four eco_ties found no site within reach
+  that keeps the clock-wire margin, in rows full of window-buffer flops,
+  clock gates and clock buffers that the ECO rounds do not move; the fifth
+  is a clock pin whose diode predates the FIRM clock-net diodes of the grt
+  stage. The strict antenna count passes on the same GDS. signoff-17 is
+  not a clean build of one commit (see above); a clean build of commit
+  300e7b0 is needed to show the flow end to end, and about 7 hours of this
+  machine to run with its sign-off. signoff-17 has had no make handoff or
+  drc-extra run.
 - No `signoff run --release` on this layout yet. A release run must fail
   on the top_layer row while it is open (release-02).
 - flow/trials holds the trial scripts of cts-06 and cts-07, outside the
@@ -206,13 +201,14 @@ built-in SystemVerilog reader synthesizes, and OpenROAD places and routes.
 | `make place-dft` | scan chains stitched by location |
 | `make place` | timing repair, SRAM antenna diodes, detailed placement and slow-corner timing |
 | `make cts` | clock trees, then repair in every mode |
-| `make grt` | diodes at the SRAM clock pins, global route, repair and antenna repair |
+| `make grt` | diodes at the SRAM clock pins, held FIRM from then on, global route, repair and antenna repair |
 | `make grt-hold` | setup repair at the slow corner alone, then hold repair at the fast corner alone |
 | `make route` | detailed route with antenna rounds, and extraction |
 | `make eco-setup2` | ECO rounds on the routed database: setup at slow, hold at fast, hold at slow, setup at slow again |
 | `make eco-hold2` | two more ECO rounds: setup at slow, then hold at fast with the pin-level repair |
-| `make eco-ties` | a last ECO round that moves tie cells over 50 um from a load beside it, adds SRAM diodes where a repair left a pin without one, and routes their nets again |
-| `make final` | fill cells, final database, DEF, netlist and SPEF (from eco_ties.odb) |
+| `make eco-ties` | an ECO round that moves tie cells over 50 um from a load beside it, gives every SRAM pin and gate whose diode the repairs moved out of reach a new one within reach, and routes their nets again |
+| `make eco-drivers` | a last ECO round that resizes the drivers that the extracted slow-corner parasitics put over a slew or load limit |
+| `make final` | fill cells, final database, DEF, netlist and SPEF (from eco_drivers.odb) |
 | `make gds` | stream with seal ring and fill |
 | `make signoff` | GDS, then `signoff run` with every group and the project's own checks, the IR maps and the IR report |
 | `make views` | design views (GDS, netlists, LEF, Liberty and SPEF at each corner, SDC of each mode, pad map) in build/tfm_chip/handoff |
