@@ -178,6 +178,33 @@ proc upsize_overloaded {} {
   }
 }
 
+# A route restored from the guides can also miss a pin without EST-0026,
+# and a repair then stops on the net (RSZ-0074: repair_design in eco_setup3
+# of antenna-01, repair_timing in eco_setup2 of the clean build of 300e7b0).
+# Such a net and its driver are held out as well and the repair run again;
+# what the stopped repair had done stays.
+set incomplete_drivers {}
+proc run_holding_incomplete {command} {
+  global block incomplete incomplete_drivers
+  while {[catch {tee -variable repair_text $command} message]} {
+    if {$message ne "RSZ-0074" || ![regexp {RSZ-0074\][^\n]* and net '([^']+)'} $repair_text -> name]
+        || [set net [$block findNet $name]] eq "NULL" || $net in $incomplete
+        || [llength $incomplete] > 50} {
+      error $message
+    }
+    $net setDoNotTouch 1
+    lappend incomplete $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend incomplete_drivers $inst
+      }
+    }
+    puts "global-route estimates: $name held out of [lindex $command 0] after RSZ-0074"
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -214,27 +241,15 @@ if {"setup" in $repair} {
     set_mode $mode
     unset_case_analysis [get_$kind $object]
   }
-  # A route restored from the guides can also miss a pin without EST-0026,
-  # and repair_design then stops on the net (RSZ-0074, eco_setup3 of
-  # antenna-01). Such a net is held out as well and the repair run again.
-  set repair_command [list repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin]
-  while {[catch {tee -variable repair_text $repair_command} message]} {
-    if {$message ne "RSZ-0074" || ![regexp {RSZ-0074\][^\n]* and net '([^']+)'} $repair_text -> name]
-        || [set net [$block findNet $name]] eq "NULL" || $net in $incomplete
-        || [llength $incomplete] > 50} {
-      error $message
-    }
-    $net setDoNotTouch 1
-    lappend incomplete $net
-    puts "global-route estimates: $name held out of the repair after RSZ-0074"
-  }
+  run_holding_incomplete [list repair_design -slew_margin $repair_slew_margin \
+    -cap_margin $repair_cap_margin]
   foreach {mode kind object value} $cases {
     set_mode $mode
     set_case_analysis $value [get_$kind $object]
   }
   upsize_overloaded
-  repair_timing -setup -setup_margin $eco_setup_margin \
-    -max_buffer_percent $repair_max_buffer_percent
+  run_holding_incomplete [list repair_timing -setup -setup_margin $eco_setup_margin \
+    -max_buffer_percent $repair_max_buffer_percent]
 }
 if {"hold" in $repair} {
   set setup_nets {}
@@ -262,6 +277,9 @@ foreach inst $held_cells {
 }
 foreach net $incomplete {
   $net setDoNotTouch 0
+}
+foreach inst $incomplete_drivers {
+  $inst setDoNotTouch 0
 }
 legalize_changed $placed
 if {$hold_clock_wires} {
