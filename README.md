@@ -175,10 +175,15 @@ Open:
   clock gates and clock buffers that the ECO rounds do not move; the fifth
   is a clock pin whose diode predates the FIRM clock-net diodes of the grt
   stage. The strict antenna count passes on the same GDS. signoff-17 is
-  not a clean build of one commit (see above); a clean build of commit
-  300e7b0 is needed to show the flow end to end, and about 7 hours of this
-  machine to run with its sign-off. signoff-17 has had no make handoff or
-  drc-extra run.
+  not a clean build of one commit (see above). A clean build of commit
+  300e7b0 stopped in its eco_setup2 round on RSZ-0074 in repair_timing
+  (a route restored from the guides that misses a pin), which commit
+  68283a9 handles as repair_design's was; a clean build through sign-off
+  takes about 7 hours of this machine and has not been completed. On that
+  build's detailed route the lane 0 Q macro's B_CLK diode also lies 60.2
+  um from its pin, so holding the clock-net diodes FIRM does not mend
+  that miss: the grt stage's first legalization puts it there. signoff-17
+  has had no make handoff or drc-extra run.
 - No `signoff run --release` on this layout yet. A release run must fail
   on the top_layer row while it is open (release-02).
 - flow/trials holds the trial scripts of cts-06 and cts-07, outside the
