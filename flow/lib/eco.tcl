@@ -72,6 +72,29 @@ foreach {layer adjustment} $eco_route_adjustment {
 }
 remove_fillers
 set incomplete {}
+set incomplete_drivers {}
+# Holds a net whose route misses a pin out of the repairs, and with
+# drivers set its drivers too. Returns 1 when it held anything new.
+proc hold_incomplete {net drivers} {
+  set held 0
+  if {$net ni $::incomplete} {
+    $net setDoNotTouch 1
+    lappend ::incomplete $net
+    set held 1
+  }
+  if {!$drivers} {
+    return $held
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend ::incomplete_drivers $inst
+      set held 1
+    }
+  }
+  return $held
+}
 if {"setup" in $repair} {
   global_route -start_incremental
 
@@ -87,10 +110,7 @@ if {"setup" in $repair} {
     if {$net eq "NULL"} {
       error "no net $name"
     }
-    if {$net ni $incomplete} {
-      $net setDoNotTouch 1
-      lappend incomplete $net
-    }
+    hold_incomplete $net 0
   }
   puts "global-route estimates: [llength $incomplete] nets with incomplete routes held out of the repair"
 } else {
@@ -180,26 +200,17 @@ proc upsize_overloaded {} {
 
 # A route restored from the guides can also miss a pin without EST-0026,
 # and a repair then stops on the net (RSZ-0074: repair_design in eco_setup3
-# of antenna-01, repair_timing in eco_setup2 of the clean build of 300e7b0).
-# Such a net and its driver are held out as well and the repair run again;
-# what the stopped repair had done stays.
-set incomplete_drivers {}
+# of antenna-01, repair_timing in eco_setup2 of the clean build of 300e7b0,
+# on a net already held for EST-0026 whose driver it resized). Such a net
+# and its drivers are held out and the repair run again; what the stopped
+# repair had done stays.
 proc run_holding_incomplete {command} {
-  global block incomplete incomplete_drivers
+  global block
   while {[catch {tee -variable repair_text $command} message]} {
     if {$message ne "RSZ-0074" || ![regexp {RSZ-0074\][^\n]* and net '([^']+)'} $repair_text -> name]
-        || [set net [$block findNet $name]] eq "NULL" || $net in $incomplete
-        || [llength $incomplete] > 50} {
+        || [set net [$block findNet $name]] eq "NULL" || [llength $::incomplete] > 50
+        || ![hold_incomplete $net 1]} {
       error $message
-    }
-    $net setDoNotTouch 1
-    lappend incomplete $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend incomplete_drivers $inst
-      }
     }
     puts "global-route estimates: $name held out of [lindex $command 0] after RSZ-0074"
   }
