@@ -177,8 +177,8 @@ Open:
   stage. The strict antenna count passes on the same GDS. signoff-17 is
   not a clean build of one commit (see above). A clean build of commit
   300e7b0 stopped in its eco_setup2 round on RSZ-0074 in repair_timing
-  (a route restored from the guides that misses a pin), which commit
-  68283a9 handles as repair_design's was; a clean build through sign-off
+  (a route restored from the guides that misses a pin), which commits
+  68283a9 and 2ebade4 handle as repair_design's was; a clean build through sign-off
   takes about 7 hours of this machine and has not been completed. On that
   build's detailed route the lane 0 Q macro's B_CLK diode also lies 60.2
   um from its pin, so holding the clock-net diodes FIRM does not mend
