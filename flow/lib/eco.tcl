@@ -201,9 +201,10 @@ proc upsize_overloaded {} {
 # A route restored from the guides can also miss a pin without EST-0026,
 # and a repair then stops on the net (RSZ-0074: repair_design in eco_setup3
 # of antenna-01, repair_timing in eco_setup2 of the clean build of 300e7b0,
-# on a net already held for EST-0026 whose driver it resized). Such a net
-# and its drivers are held out and the repair run again; what the stopped
-# repair had done stays.
+# on a net already held for EST-0026). Such a net and its drivers are held
+# out and the repair run again; what the stopped repair had done stays.
+# This does not cure repair_timing: in that eco_setup2 it stopped again on
+# the same net with the net and its driver held, and the stage fails.
 proc run_holding_incomplete {command} {
   global block
   while {[catch {tee -variable repair_text $command} message]} {

@@ -176,10 +176,13 @@ Open:
   is a clock pin whose diode predates the FIRM clock-net diodes of the grt
   stage. The strict antenna count passes on the same GDS. signoff-17 is
   not a clean build of one commit (see above). A clean build of commit
-  300e7b0 stopped in its eco_setup2 round on RSZ-0074 in repair_timing
-  (a route restored from the guides that misses a pin), which commits
-  68283a9 and 2ebade4 handle as repair_design's was; a clean build through sign-off
-  takes about 7 hours of this machine and has not been completed. On that
+  300e7b0 stops in its eco_setup2 round on RSZ-0074 in repair_timing, on
+  net21581, a net whose route restored from the guides misses a pin and
+  which the round already holds for EST-0026. Holding the net's driver as
+  well (commits 68283a9 and 2ebade4) did not help: repair_timing stopped
+  on the same net again. The clean build has therefore not reached the GDS;
+  a fix is still to find (routing such nets again before the repair left
+  the estimator inconsistent in an earlier trial). On that
   build's detailed route the lane 0 Q macro's B_CLK diode also lies 60.2
   um from its pin, so holding the clock-net diodes FIRM does not mend
   that miss: the grt stage's first legalization puts it there. signoff-17
